@@ -1,0 +1,170 @@
+=========================
+situla-rob design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+and recomputed its budgets. R1 to R13 are their findings on the plan. S1 and S2
+come from the second review, of the plan as fixed. Every fix below is part of
+*situla-rob specification* and *situla-rob interface*.
+
+Bench runs are selected with +test=NAME. Model tests are the pytest cases of
+the Python reference model. A row marked planned names a run that does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Readiness was the AND of four done bits, which a retired group leaves
+       set. A thread whose partition is empty, or whose next group was
+       dispatched a cycle ago on its second lap, retired and freed the old
+       row a second time.
+     - high
+     - A valid flop per group, set by the dispatch write and cleared by the
+       grant. A group is ready only when valid.
+     - Bench wrap and workload (planned). Model tests
+       test_r1_no_stale_row_retires_after_a_full_lap and
+       test_sustained_four_threads_four_uops_per_cycle_past_wrap.
+   * - R2
+     - The buffer fill was decided at dispatch by occupancy. From group 3 of
+       a thread streaming one group a cycle, a group joined the oldest on or
+       before its macro write edge and the read returned the previous lap's
+       word.
+     - high
+     - The fill is decided on the edge that loads the write registers. A
+       group then among the oldest is copied from them, any other is read
+       after it joins.
+     - Bench stream (planned), with the macro model's assertion on a read
+       meeting a write. Model tests test_r2_group_joining_the_oldest_around_its_write_edges
+       and test_r2_no_macro_read_meets_a_write_and_payload_is_right.
+   * - R3
+     - Counted on the pins, C0 to C4 already take five cycles, and a flush one
+       cycle after the retire of the older micro-ops took six.
+     - high
+     - No stage on this route. The flush is loaded at C4 with that retire.
+     - Bench latency (planned), printing FIGURE head_latency_cycles. Model
+       tests test_latency_is_five_cycles_from_last_completion and
+       test_flush_of_faulting_head_comes_with_older_uops_after_five_cycles.
+   * - R4
+     - Empty slots are marked done at dispatch, so a one-micro-op group
+       looked like a full one and the group size had no source.
+     - medium
+     - Four slot-valid bits in the group word (60 of 64 bits), carried into
+       the payload buffer.
+     - Every bench run uses groups of one to four micro-ops (planned). Model
+       test test_r4_group_sizes_one_to_four_slot_by_slot.
+   * - R5
+     - The window loaded on the grant edge still showed a partially granted
+       thread as ready, so its older micro-ops retired twice or a younger
+       group retired after the fault.
+     - high
+     - A flush-pending bit, set with the partial grant, takes the thread out
+       of the split and holds its head. Pending threads flush one a cycle in
+       thread order, and the flush edge clears the thread's window.
+     - Bench faults (planned). Model tests
+       test_r5_faults_in_several_threads_flush_one_per_cycle_in_thread_order
+       and test_r5_partially_granted_thread_does_not_retire_again_before_its_flush.
+   * - R6
+     - The flush reaches rename late in its cycle. Groups sent before rename
+       saw it were written at the resume point, and rename's mirror of the
+       tail was lost.
+     - high
+     - A one-bit epoch per thread on dispatch_epoch. Stale dispatches are
+       dropped, and the flush squashes the thread's groups in the dispatch
+       pipeline.
+     - Bench flush_epoch (planned). Model test
+       test_r6_stale_dispatches_around_a_flush_are_dropped.
+   * - R7
+     - A faulting completion sampled on the flush edge became the held fault
+       of the emptied thread and later flushed correct-path work.
+     - high
+     - Completions carry complete_epoch. Stale ones and those to unallocated
+       groups are dropped from the status write and the fault compare, and
+       the flush wins on its own edge.
+     - Bench flush_epoch at GROUPS_PER_THREAD 48 and 64 (planned). Model
+       test test_r7_stale_completions_on_and_after_the_flush_leave_no_fault
+       at 48 and 64.
+   * - R8
+     - With toggle registers reset per domain, a core reset after an even
+       number of writes left the core on reset values while AHB read back
+       the written ones, and a write made during the core reset was lost.
+     - high
+     - Both halves of the handshake are held in reset while either reset is
+       asserted. The whole set is sent from a holding register after every
+       write and whenever the handshake leaves reset.
+     - Bench resets and config (planned): each reset alone in mid-traffic and
+       in each cycle of a transfer, then the core copy against an AHB read.
+   * - R9
+     - A two-flop reset synchronizer released the port logic two edges after
+       its neighbours, so a transfer in the first cycles after reset was
+       dropped.
+     - high
+     - Each reset is released synchronously outside and used directly as a
+       synchronous reset. Only the handshake sees the other domain's reset
+       through rob_reset_sync.
+     - Bench resets (planned): an access in the first cycle after each reset
+       on every port. Model test
+       test_core_reset_clears_outputs_and_accepts_dispatch_in_first_cycle.
+   * - R10
+     - With the bus idle during reset, a register behind a clock gate saw no
+       edge and kept its old value.
+     - medium
+     - Each domain's reset is ORed into every gate enable of that domain.
+     - Bench resets from a random start state with no traffic (planned), and
+       the four-state reset simulation (planned).
+   * - R11
+     - With SDFH clock-to-QN of about 130 ps, 35 ps setup and derate on
+       unshared clock, logic gets about 900 ps (20 gates), not 25 to 30
+       gates. The exception compare in the middle band needed about 17 levels
+       and 60 to 110 um of wire.
+     - medium
+     - The budget is restated. The compare sits beside the completion input
+       registers with a head pointer copy a cycle late.
+     - Placement timing at SS with scan flops, clock gates, derate and
+       uncertainty, worst paths per stage recorded in runs/ (planned).
+   * - R12
+     - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
+       the macros' 50 ps hold, which leaves hold repair to buffer most of the
+       macro inputs.
+     - medium
+     - The macro clock is at least 50 ps early at FF, and every macro input
+       is driven from a register in its channel.
+     - Hold at FF after the clock tree, with the count of hold buffers on
+       macro inputs (planned, not yet run).
+   * - R13
+     - An outline sized from the DFFHQN netlist grows by about 440 um2 when
+       the flops become SDFH, and the taps add about 100 um2, which raised the
+       starting utilization to about 55%.
+     - medium
+     - The outline is sized from the scan-swapped area with taps at 52%.
+     - Floorplan check in CI, scripts/check_floorplan.py (planned).
+   * - S1
+     - A fabric reset during a send reset the holding register while the core
+       half, not yet in reset, was loading its copy from it. The core copy
+       could take a value that the registers never held.
+     - high
+     - The holding register has no reset and loads only on the edge that
+       starts a send, after the handshake has left reset. The minimum fabric
+       reset of 8 fabric_clk cycles lets the core half enter reset first.
+     - Bench resets (planned): fabric reset at its minimum length in each
+       cycle of a transfer, then the core copy against an AHB read.
+   * - S2
+     - With a three-group buffer, one thread retiring a group every cycle
+       needs the group that joins the buffer at the grant of the previous
+       group one cycle before its read data arrives. The head could be
+       granted before its payload was there.
+     - high
+     - The buffer is four groups deep with the copy-or-read rule on the four
+       oldest, and a thread is ready only when its head group's payload is in
+       the buffer.
+     - Bench stream (planned). Model tests
+       test_s2_backlog_streams_one_group_per_cycle_through_the_read_path and
+       test_s2_three_group_buffer_cannot_stream, which shows the three-group
+       buffer draining three groups in four cycles.

@@ -1,0 +1,579 @@
+========================
+situla-rob specification
+========================
+
+situla-rob is the commit unit of a four-thread out-of-order server core. It
+holds up to GROUPS_PER_THREAD groups of four micro-ops for each thread, records
+their completion, and retires the groups of each thread in order, up to eight
+micro-ops a cycle. Every core of the 96-core processor contains one. We build
+it flat, as one level, in ASAP7 with RVT and LVT cells only, at 850 MHz. It is
+about 48,000 cells and twelve 64x64 register-file macros.
+
+What is seen at the ports and registers is given in *situla-rob interface*.
+This note covers how the block is built to meet it.
+
+
+Targets
+=======
+
+Timing targets hold at SS, 0.63 V, 100 C. Hold is also checked at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - core_clk
+     - 850 MHz (1176 ps)
+   * - fabric_clk
+     - 400 MHz (2500 ps), asynchronous to core_clk
+   * - Scan shift
+     - 100 MHz on both chains' clocks
+   * - Uncertainty
+     - 35 ps setup, 8 ps hold
+   * - West inputs (dispatch, completion)
+     - 530 ps input delay
+   * - East outputs (retire, free, flush)
+     - 590 ps output delay
+   * - AHB-Lite ports (north)
+     - 1000 ps input and output delay on fabric_clk
+   * - Cells
+     - about 48,000 plus 12 macros as placed, 96,000 at most
+   * - Threshold voltages
+     - no SLVT instance, RVT at least 30% of cells
+   * - Outline
+     - 1.6:1, long axis west to east, 52% starting utilization, fixed at
+       RTL freeze
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for power only
+   * - Static IR drop
+     - 3% per rail, with 2.5 mW per macro
+   * - Completion to retire
+     - at most 5 cycles for an uncontended head group (exactly 5 by design)
+   * - Throughput
+     - 4.0 micro-ops per cycle sustained on four threads, 8 per cycle peak
+       with two threads
+
+
+Function
+========
+
+Rename dispatches one group of one to four micro-ops a cycle, from any of the
+four threads. A micro-op is named by {thread, group, slot}, and each thread
+allocates its groups in order from a tail that rename mirrors. Eight execution
+ports report completions, each with the micro-op's epoch and an optional fault.
+Each cycle the retire split grants up to eight retire slots, at most one group
+per thread, among the threads whose oldest group can retire. A faulting
+micro-op at the head retires the micro-ops older than it and then flushes its
+thread alone, while the other threads keep retiring. Weights and enables come
+from an AHB-Lite register port on the fabric clock.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Work
+   * - Dispatch write
+     - rob_dispatch
+     - Input registers, tail and group count per thread, epoch check, status
+       clear of the new group, payload pipeline to the macro write registers.
+   * - Payload store
+     - rob_payload, one per thread
+     - Three rob_sram_64x64 macros and the four-group payload buffer.
+   * - Completion status
+     - rob_status
+     - Completion input registers, predecode of {thread, group}, done flops
+       for every micro-op and a valid flop for every group.
+   * - Head scan and retire split
+     - rob_retire_split
+     - Two-group head window per thread, readiness, allocation of eight
+       slots, head, round-robin and flush-pending registers.
+   * - Retire and free
+     - rob_retire
+     - Retire, free and flush output registers, loaded from the payload
+       buffers by the registered allocation.
+   * - Exception unit
+     - rob_exception
+     - Oldest fault of each thread, compared beside the completion input
+       registers, and the flush sequence.
+   * - Register port
+     - rob_ahb_regs
+     - AHB-Lite slave on fabric_clk, holding register and the handshake into
+       core_clk.
+   * - Wrappers
+     - rob_sram_64x64, rob_clock_gate, rob_sync, rob_reset_sync
+     - Macro, integrated clock gate (ICGx1), two-flop synchronizer, reset
+       level synchronizer with a test_mode bypass.
+
+A group's payload is split over the three macros of its thread, one row per
+group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Macro
+     - Row contents
+     - Bits used
+   * - tags of slots 0 and 1
+     - per slot: arch_dest (6), new tag (10), old tag (10), dest_valid (1)
+     - 54 of 64
+   * - tags of slots 2 and 3
+     - as above
+     - 54 of 64
+   * - group word
+     - PC (48), branch flags (4), store flags (4), slot-valid bits (4)
+     - 60 of 64
+
+Rows are written whole, so the wrapper ties the write mask to ones. The slot
+valid bits give the group size at retire, because empty slots are marked done
+at dispatch and the done bits alone cannot tell a one-micro-op group from a
+full one.
+
+
+Pipeline
+========
+
+Edges are counted in core_clk rising edges. A completion sampled at edge 0 moves
+through the stages below, so a completion presented in cycle n gives its retire,
+or its flush, in cycle n + 5, which is exactly the limit. No register can be
+added on this route, so long paths on it are fixed by logic depth and
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - C0
+     - Completion ports registered at the west edge.
+   * - 1
+     - C1
+     - Group and slot decoded, done flops written. Each thread's held fault
+       compared against all eight ports.
+   * - 2
+     - C2
+     - Head window: readiness of the two oldest groups of each thread
+       registered, the second as look-ahead.
+   * - 3
+     - C3
+     - Allocation registered. Head, round-robin and flush-pending registers
+       updated.
+   * - 4
+     - C4
+     - Retire, free and flush registers loaded from the payload buffers.
+       Outputs valid on the east edge.
+
+A dispatch sampled at edge d moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Work
+   * - d
+     - Input registers. Epoch and group-count check, tail advance.
+   * - d + 1
+     - Status row written: valid flop set, done set for empty slots and
+       cleared for live ones. Payload registered once on its way across the
+       status array.
+   * - d + 2
+     - Macro write registers loaded in the macro channel. Payload buffer fill
+       decided.
+   * - d + 3
+     - Macro write. A group copied to the payload buffer is loaded from the
+       write registers on this edge.
+
+The earliest completion is sampled at edge d + 2, reaches C1 at d + 3 and the
+head window at d + 4, when a copied payload has been in the buffer for one
+edge. A group dispatched in cycle d and completed at once is therefore retired
+in cycle d + 7.
+
+
+Retire split
+============
+
+The head window holds two entries per thread, the head group and the group
+after it, registered at C2 from the status flops, the held fault and the
+payload buffer. Each entry carries one ready bit, the grant size and whether
+the grant is partial. A group is ready when its valid flop is set, its payload
+is in the buffer, and either all four done bits are set with no held fault in
+the group, or the held fault is in the group with every slot below it done. The
+first case grants the live micro-ops and the second the slots below the fault.
+
+The allocation at C3 uses the entry of the new head. That is the look-ahead
+entry when the thread was granted in full at the previous edge, and the head
+entry otherwise. The rule that orders and packs the grants is given in
+*situla-rob interface*, section Retire order: weight first, round-robin among
+equal weights from the pointer, grants in that order while they fit in eight
+slots, and no thread passed over once one does not fit.
+
+The C2 to C3 path is the one single-cycle loop in the block. It reads only
+registered ready bits, sizes, weights, enables, flush-pending bits and the
+round-robin pointer. The 64-to-1 selection of the status of the group after
+the head is made from the registered head pointer in parallel, and the advance
+only picks between precomputed candidates at the end of the cycle.
+
+A full grant clears the group's valid flop and advances the head. Because
+readiness needs the valid flop, a retired row never reads as ready again, even
+though its done bits stay set until the next dispatch rewrites them.
+
+
+Payload buffer
+==============
+
+Each thread has a buffer of four group payloads in flops, which holds its four
+oldest groups. The retire registers are loaded from it, so the east edge never
+waits for a macro read.
+
+- The fill of a group is decided on the edge that loads its macro write
+  registers (d + 2). When the group is then among its thread's four oldest,
+  counted from the head after that edge's grant, it is copied from the write
+  registers into the buffer at d + 3.
+- Any other group is read from the macros when it joins the four oldest. The
+  read address register in the macro channel is loaded on the grant edge that
+  makes it join, the macro reads it on the next edge, and the buffer takes the
+  data on the edge after that.
+- A group is ready only when its payload is in the buffer.
+
+A group that joins the four oldest at edge j is in the buffer at j + 2, in the
+head window at j + 3 and can be granted at j + 4. A thread that retires a group
+every cycle grants the fourth group after the joining one at j + 4, so four
+groups is the smallest depth that keeps one thread at one group a cycle. With
+depth D the rate from a backlog is D/4 groups a cycle.
+
+No read meets a write of the same row. A group whose write registers load
+before it joins is written at or before the join edge and read one edge later.
+A group that joins at or before its write-register edge is copied and never
+read. The simulation model of the macro checks this on every edge.
+
+
+Flush and epochs
+================
+
+The exception unit keeps, per thread, the oldest fault recorded since the last
+flush (group, slot and cause). Its compare sits beside the completion input
+registers and takes all eight ports each cycle. It uses a copy of the head
+pointer registered there a cycle late. This is safe because the order by age of
+two allocated groups does not change while the head advances, and a group freed
+by the head cannot be allocated again and completed within one cycle.
+
+When the held fault is in the head group and its older slots are done, the
+retire split grants those slots, sets the thread's flush-pending bit and
+captures group, slot and cause for the flush. The pending bit keeps the thread
+out of the split and holds its head. At each C4 edge the flush registers are
+loaded for the lowest-numbered pending thread, together with whatever retire
+was granted at C3. The same edge empties the thread: valid flops, head, tail,
+held fault, pending bit and payload buffer are cleared, pending macro reads of
+the thread are dropped, its epoch flips, and groups of the thread in the
+dispatch pipeline are squashed so that no write reaches its status or macros.
+The edge also clears the thread's head window, because the window loaded on
+that edge still shows the faulting group as ready.
+
+Each thread has a one-bit epoch, flipped by the block and by rename on every
+flush of the thread. The dispatch check compares dispatch_epoch with the epoch
+after any flush on the same edge, so dispatches that rename sent before it saw
+the flush are dropped. Completions are checked at C1 against the current epoch
+and the group's valid flop, so completions of flushed micro-ops still in
+execution are dropped from both the done bits and the fault compare. The
+execution cluster kills a flushed thread's micro-ops before the thread's next
+flush, which is why one bit is enough.
+
+
+Configuration handshake
+=======================
+
+THREAD_ENABLE and PRIORITY live in rob_ahb_regs on fabric_clk. The core uses
+its own copy, loaded through a request and acknowledge toggle handshake.
+
+- A send loads the holding register with the whole set and toggles the
+  request. The holding register has no reset and loads only on the edge that
+  starts a send, which happens only after the handshake has left reset.
+- The core half sees the request through rob_sync and loads its copy on one
+  core_clk edge, between two allocations. It then toggles the acknowledge.
+- A send is requested after every write and whenever the handshake leaves
+  reset (the request flag resets to 1). A write during a send leaves the flag
+  set, and the next send starts when the acknowledge returns.
+- The fabric half is reset by fabric_rst_n or by core_rst_n through
+  rob_reset_sync. The core half is reset by core_rst_n or by fabric_rst_n
+  through rob_reset_sync. The core copy itself is reset by core_rst_n only.
+
+The bound is 8 fabric_clk cycles plus 8 core_clk cycles. The worst case is a
+write just after a send has started. That send needs up to four core_clk cycles
+to cross and load (three synchronizer edges and the load) and three fabric_clk
+cycles for its acknowledge. The new send then needs one fabric_clk cycle to
+start and four core_clk cycles to land, which makes 4 fabric plus 8 core
+cycles. After a reset release the later half leaves reset within three cycles
+of the other clock, and one send follows.
+
+SYNC_BUSY is the request flag or a send in flight. It reads 1 in the transfer
+after a write to THREAD_ENABLE or PRIORITY, since the read data register takes
+the write's effect on the same edge, and it reads 1 while the handshake is in
+reset.
+
+The holding-register data into the core copy is the one data path that crosses
+the clocks. It is constrained to one core_clk period by a maximum delay,
+because the synchronized request that qualifies it arrives two edges later.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Drives
+   * - core_clk
+     - 1176 ps (10 ns in shift mode)
+     - Everything except the AHB port and its handshake half.
+   * - fabric_clk
+     - 2500 ps (10 ns in shift mode)
+     - rob_ahb_regs and the fabric half of the handshake.
+
+The macros' clock pins hang on an early branch of core_clk, at least 50 ps
+ahead of the register mean at FF (about 100 ps at SS). Their hold time of
+50 ps would otherwise need hold buffers on most of the 936 driven inputs (64
+data, 12 address and 2 enable pins on each of twelve macros). Every macro input
+is driven straight from a register in its channel, so the early clock costs
+setup only on those short paths.
+
+Every functional flop takes its own domain's reset port as a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. core_rst_n is timed as a
+west input and fabric_rst_n as an AHB input. The ports therefore leave reset
+on the same edge as the logic behind them, and a transfer in the first cycle
+after release is accepted. Each domain's reset is ORed into every clock-gate
+enable of that domain, so gated registers reset without traffic. Each reset
+also enters the other domain through rob_reset_sync, only to hold the
+handshake.
+
+Reset of one domain alone:
+
+- **core_rst_n** resets every core_clk flop. That includes groups, pointers,
+  epochs, status, held faults, pending flushes, payload buffers, output
+  registers, the core copy of the configuration (enables 0xF, weights 0) and
+  the core half of the handshake. The fabric half follows within three
+  fabric_clk edges. The AHB registers keep their values and the port keeps
+  serving transfers. After release the set is sent again and the core runs on
+  the reset copy until it lands.
+- **fabric_rst_n** resets the AHB registers (0xF and 0x00) and the port, and
+  the core half of the handshake follows within three core_clk edges. The
+  core copy is not reset, so the retire split keeps running on it. After
+  release the reset values are sent and replace it within the bound.
+
+Minimum lengths, with both clocks running:
+
+- **fabric_rst_n, 8 fabric_clk cycles (20 ns).** The core half must be in
+  reset before the fabric half leaves reset and starts a send, or the core
+  could sample the holding register while it changes. The core half enters
+  reset at most three core_clk edges (3.5 ns) after fabric_rst_n falls, which
+  is under two fabric_clk cycles. Eight leave a margin of four.
+- **core_rst_n, 16 core_clk cycles (18.8 ns).** The fabric half must be in
+  reset for at least one fabric_clk edge before the core half leaves reset, so
+  that a send in flight is dropped and repeated. It enters reset at most three
+  fabric_clk edges after core_rst_n falls, so it needs four fabric_clk cycles
+  (10 ns, 8.5 core_clk cycles). Sixteen leave a margin of about two. Every
+  core pipeline stage is cleared on the first reset edge.
+
+
+Scan
+====
+
+The block has full scan with 16 chains on core_clk and one on fabric_clk. No
+chain mixes clocks, so no lockup latches are needed. Flops are synthesized as
+DFFHQN and swapped to SDFH, whose QN output inverts the chain. Chains are
+stitched by location after global placement, and scan_out is tied low in the
+RTL until then. With about 6,000 core flops a chain is about 380 flops, or
+3.8 us of shift at 100 MHz.
+
+In shift mode (test_mode 1, scan_enable 1) both clocks run at 10 ns. scan_in has
+a 4.0 ns input delay and scan_out a 4.0 ns output delay, which leaves 6 ns for
+the first and last flop of each chain to reach its pin. scan_enable and
+test_mode are held constant in each mode. In functional mode both are 0.
+
+
+Floorplan
+=========
+
+The outline is derived from the area after the scan swap, with the taps, at 52%
+starting utilization. Macros count in the utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Low
+     - High
+   * - Standard cells, 48,000 cells as synthesized
+     - 6,000 um2
+     - 6,500 um2
+   * - Scan swap, SDFHx1 is 0.073 um2 larger than DFFHQNx1, 6,000 flops
+     - 440 um2
+     - 440 um2
+   * - Taps every 25 um in about 400 rows
+     - 105 um2
+     - 105 um2
+   * - Macros, 12 x 8.36 um x 28 um
+     - 2,809 um2
+     - 2,809 um2
+   * - Total
+     - 9,354 um2
+     - 9,854 um2
+   * - Core at 52%
+     - 17,990 um2
+     - 18,950 um2
+   * - Core at 1.6:1 (width x height)
+     - 169.7 x 106.0 um
+     - 174.1 x 108.8 um
+
+The nominal core is about 172 x 107 um. The outline is fixed at RTL freeze from
+the measured scan-swapped area with taps, by the same arithmetic, and the
+check in CI then reads the placed utilization.
+
+::
+
+                north: AHB pins, fabric_clk, fabric_rst_n (west half)
+    +-----------------------------------------------------------------+
+    | AHB regs  |                       | macros T0, T1 (row of six)   |
+    | + CDC     |   status array        |------------------------------|
+  W | dispatch  |   (thread banks 0-3,  | payload buffers, head window,|  E
+    | and       |    north to south)    | retire split, flush sequence | out
+    | completion|                       | retire/free/flush registers  | regs
+    | input regs|                       |------------------------------|
+    | decoders, |                       | macros T2, T3 (row of six)   |
+    | exception |                       |                              |
+    | compare   |                       |                              |
+    +-----------------------------------------------------------------+
+               south: core_clk, core_rst_n, scan ports (centre)
+
+- The twelve macros stand in two rows of six in the east half, flush with the
+  north and south core edges. Each row is three facing pairs. One macro of a
+  pair is mirrored so that its pins face its partner's across a shared channel
+  of about 6 um, which holds the write registers, the read address registers
+  and any hold buffers. A pair is 2 x 8.36 + 6 = 22.7 um wide, and a row with
+  its halos about 72 um.
+- The rows stop about 12 um short of the east edge, so the output registers
+  can sit along the whole east edge.
+- Between the rows lies a middle band of about 51 um (107 um less two 28 um
+  rows), which holds the payload buffers, the head window, the retire split
+  and the retire registers. Read data runs from both rows into it.
+- The payload runs west to east: dispatch registers at the west edge, one
+  register stage across the status array, write registers in the channels.
+- The status array fills the west centre from edge to edge in height. Each
+  completion port's predecoded group lines run east through it.
+- Pins follow our own order. West inputs are grouped by port and east outputs
+  by retire slot in slot order. The 316 west pins at four M4 tracks
+  (0.192 um) take 61 um of the 107 um edge, and the 332 east pins take 64 um.
+  The 95 north pins sit above rob_ahb_regs in the west half.
+
+
+Power
+=====
+
+- Rails on M1 and M2 follow the rows, with straps on M5 and M6 as the platform
+  sets them (5.4 um pitch).
+- Straps on M8 and M9 carry the supply down through M7 landing pads. M7 is
+  otherwise a signal layer, and no signal is routed above it.
+- Each macro's M4 supply bars are crossed by M5 straps in a macro grid.
+
+The static drop is judged against 3% per rail, 21 mV of the 0.7 V supply, with
+2.5 mW for each macro (30 mW, 43 mA in all) and the standard-cell power from
+the activity of the sustained workload. The supply is fed at the block's M9
+straps as the core grid will feed it. The block is one level, so the whole 3%
+is its own. We aim for about a third each in the M8 and M9 straps with their
+via stacks, in M5 and M6, and in the rails.
+
+
+Timing budgets
+==============
+
+Budgets are at the slow corner against the mean clock arrival at the
+registers. An SDFH clock-to-QN of about 130 ps, a setup of about 35 ps and 5%
+derate on data and on unshared clock are assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 1176 - 35 uncertainty - 35 setup = 1106 ps for clock-to-QN and logic.
+       With 5% derate, (130 + D) x 1.05 <= 1106 gives D of about 925 ps
+       within a region. Derate on about 250 ps of unshared clock on each side
+       takes another 25 ps across branches, so about 900 ps, or 20 LVT x1
+       gates of 40 to 45 ps.
+   * - West input to first register
+     - 1176 - 530 - 35 - 35 = 576 ps, about 550 ps after derate. Input
+       registers sit within about 20 um of the west edge.
+   * - Last register to east output
+     - 1176 - 590 - 35 = 551 ps, about 525 ps after derate, of which
+       clock-to-QN takes 130 ps. Output registers sit within about 20 um of
+       the east edge.
+   * - Completion input register to held fault (C1)
+     - About 17 levels of compare and select per thread. It fits only
+       because the compare sits beside the input registers.
+   * - Macro read to payload buffer
+     - 1176 + 100 early clock - 240 access - 35 - 35 = 966 ps, about 920 ps
+       after derate, for the read path across the middle band. The access
+       time is 218 ps in the typical-only macro model, with 10% added.
+   * - Register to macro input
+     - 1176 - 100 early clock - 130 - 35 - 50 macro setup = 861 ps, for a
+       path that stays in the macro channel.
+   * - AHB input to register
+     - 2500 - 1000 - 35 - 35 = 1430 ps, about 1360 ps after derate.
+   * - AHB register to output
+     - 2500 - 1000 - 35 = 1465 ps including clock-to-QN.
+
+Macro figures rest on the typical-only macro model and are estimates.
+
+Hold at FF: a macro input launched on the register clock changes at least the
+50 ps clock offset plus a clock-to-QN of about 40 ps after the macro's edge,
+against 50 ps of hold and 8 ps of uncertainty, which leaves about 30 ps.
+
+
+Cells and threshold voltages
+============================
+
+- A build script writes a run-time copy of the flow's library list with every
+  SLVT cell removed. A check of our own fails on any _SL cell in any netlist.
+- Flops, clock gates and clock buffers are RVT unless a report shows a need.
+- Logic is LVT where timing needs it, and a recovery stage swaps cells back to
+  RVT by slack. Another script measures the RVT share against 30% of cells.
+
+
+Sizing
+======
+
+GROUPS_PER_THREAD sets the depth of each thread (48 to 64, default 64). Most of
+the area scales with it, through the done and valid flops and the status
+decoders. It is set after the first synthesis at 64, to the value whose cell
+count comes nearest to 48,000, and then stays fixed. The group fields on the
+ports stay 6 bits wide, and a completion naming a group at or above the
+parameter is dropped. The macros keep 64 rows, of which the first
+GROUPS_PER_THREAD are used.
+
+
+Reference model
+===============
+
+The Python reference model follows this note and *situla-rob interface* edge
+for edge on core_clk, with the configuration set directly, and has a small
+transaction model of the registers. Its tests cover the latency of exactly
+five cycles, 4.0 micro-ops per cycle on four threads, one group per cycle from
+one thread and eight micro-ops per cycle with two threads, and the failing
+cases of the design review at model level.

@@ -1,0 +1,60 @@
+kind = "block"
+kit = "asap7"
+cells = 96000                  # ceiling: twice the planned 48,000 cells
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[routing]
+top_layer = "M7"               # signals on M1 to M7
+top_supply_layer = "M9"        # M8 and M9 carry power
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176              # 850 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 2.5                # 400 MHz, asynchronous to core_clk
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.035]
+
+# WEST EDGE: rename and execution clusters
+[[timing.port]]
+name = ["dispatch_*", "complete_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+# EAST EDGE: architectural map, free list, front end
+[[timing.port]]
+name = ["retire_*", "free_*", "flush_*"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
+# NORTH EDGE: AHB-Lite on fabric_clk
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# THROUGHPUT AND LATENCY from the testbench
+[[goal]]
+figure = "bench_sustained_uops_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_head_latency_cycles"
+max = 5
