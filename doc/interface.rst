@@ -466,10 +466,12 @@ Normal operation
 Dispatch
 --------
 
-A group presented in cycle d is accepted when its epoch equals the thread's
-epoch and the thread holds fewer than GROUPS_PER_THREAD groups. It takes the
-thread's tail as its group number, and the tail moves on by one. Its micro-ops
-can be completed from cycle d + 2.
+A group presented in cycle d is accepted unless one of the drop rules below
+applies. It is judged against the thread as the grants and any flush at edge d
+leave it, so a group freed by a full grant at edge d can be taken by the
+dispatch sampled on that edge. The accepted group takes the thread's tail as
+its group number, and the tail moves on by one. Its micro-ops can be completed
+from cycle d + 2.
 
 Rename keeps its own copy of each tail and a count of free groups per thread.
 It counts one group used for every dispatch it presents with the current
@@ -497,8 +499,7 @@ following hold:
 
 - its bit in the core copy of THREAD_ENABLE is 1 and it has no flush
   pending,
-- its head group after the grants up to edge a - 1 was dispatched in cycle
-  a - 5 or earlier,
+- it has a head group after the grants up to edge a - 1,
 - either every live slot of the head group is done and the held fault is not
   in that group (a full grant of the live micro-ops), or the held fault is in
   the head group and every slot below the fault's slot is done (a partial
@@ -517,8 +518,10 @@ the next allocation. A partial grant sets the thread's flush-pending bit, which
 keeps it out of the walk until its flush. A thread whose enable is 0 keeps its
 groups, and its completions and faults are still recorded.
 
-The dispatch condition never delays a group whose completions keep the rules
-below, because its first completion already comes at cycle d + 2 or later.
+The payload of a group never holds its grant back. After a dispatch in cycle
+d the earliest completion that is recorded is presented in cycle d + 1, so the
+earliest grant of the group is at edge d + 4, and its payload is in place by
+then.
 
 Retire and free outputs
 -----------------------
@@ -527,7 +530,9 @@ The micro-ops granted at edge a are presented in cycle a + 2. They fill retire
 slots 0 upward in grant order, and each group's micro-ops in slot order.
 retire_group_done[t] is set in the same cycle for every full grant of thread t.
 Free slot i carries the old tag of retire slot i when that micro-op has a
-destination.
+destination. A micro-op without a destination still presents the
+dispatch_arch_dest and dispatch_new_tag values it was dispatched with on
+retire_arch_dest and retire_new_tag, while its free slot stays idle.
 
 Flush
 -----
@@ -537,7 +542,8 @@ whose flush-pending bit is set before that edge. A thread granted
 partially at edge a is therefore flushed in cycle a + 2, together with the
 retire of its older micro-ops, when no lower-numbered thread is pending. Each
 lower-numbered pending thread delays it by one cycle. Other threads keep
-retiring throughout.
+retiring throughout. flush_group, flush_slot and flush_cause name the fault
+that sized the partial grant, as the allocation at edge a saw it.
 
 The edge that loads the flush (edge p - 1 for a flush presented in cycle p)
 empties the thread. Every group it holds is released, including groups
@@ -605,14 +611,22 @@ Requests that meet
    * - A completion and a dispatch of one group, both in cycle d
      - The completion belongs to the previous use of the group and is
        dropped. The dispatch is accepted as usual.
-   * - A completion presented in cycle d + 1 after a dispatch in cycle d
-     - Recorded, but the five-cycle figure holds only from cycle d + 2.
+   * - A completion presented in cycle d + 1 after a dispatch in cycle d,
+       which the rules for execution do not allow
+     - Recorded like any other. The group retires five cycles after its last
+       completion, in cycle d + 6 at the earliest.
    * - A flush and a retire of one thread in one cycle
      - Both are presented. The retire slots hold the micro-ops older than the
        fault, the flush names the fault.
    * - A fault in slot 0 of the head group
      - The partial grant takes no retire slot. The flush is presented with
        retire_group_done[t] at 0.
+   * - A partial grant of thread t at edge a, and a fault of t older than the
+       one that sized it, presented in cycle a - 2 or later (only possible
+       against the repeat rule for execution)
+     - No effect. The retire slots carry the micro-ops below the fault that
+       sized the grant, and the flush names that fault, also when it waits
+       for lower-numbered threads. The flush clears the later fault.
    * - Several threads pending a flush
      - One flush a cycle in thread-number order. Their older micro-ops
        retire with their grants, independent of the flush order.
@@ -623,9 +637,11 @@ Requests that meet
    * - Completions of thread t presented in cycle p - 2 or later with the
        old epoch, flush of t in cycle p
      - No effect. Completions presented earlier are erased by the flush.
-   * - A full grant and a dispatch to a full thread on one edge
-     - The group freed by the grant can be used from the next edge. Rename,
-       which counts from retire_group_done, never uses it before cycle a + 2.
+   * - A full grant at edge a, and a dispatch to the same full thread
+       presented in cycle a
+     - The dispatch takes the group that the grant frees. One presented in
+       cycle a - 1 is dropped. Rename, which counts from retire_group_done,
+       does not use the group before cycle a + 2.
    * - A configuration change and an allocation
      - Every allocation uses one whole configuration. Which allocation first
        uses the new one is free within the delivery bound.
@@ -641,9 +657,9 @@ Requests that meet
      - The registers take the write at once. The whole set is sent again after
        the acknowledge, so the core copy may skip the intermediate value but
        ends equal to the registers within the bound.
-   * - A read of STATUS in the transfer after a write of THREAD_ENABLE or
-       PRIORITY
-     - SYNC_BUSY reads 1.
+   * - A read of STATUS with its address phase in the data phase of a write
+       to THREAD_ENABLE or PRIORITY, or in the fabric cycle after it
+     - SYNC_BUSY reads 1, as given under Configuration delivery.
 
 
 Drop rules
@@ -657,8 +673,8 @@ Drop rules
      - Dropped without any effect when
    * - Dispatch in cycle d
      - core_rst_n is low at edge d, or dispatch_epoch differs from the thread's
-       epoch after any flush at edge d, or the thread holds GROUPS_PER_THREAD
-       groups before edge d.
+       epoch after any flush at edge d, or the thread still holds
+       GROUPS_PER_THREAD groups after the grants and any flush at edge d.
    * - Completion in cycle n
      - core_rst_n is low at edge n or n + 1, or complete_epoch differs from
        the thread's epoch at edge n + 1, or the group is not allocated at edge
@@ -727,10 +743,16 @@ edge and changes only between two allocations.
 
 The core copy equals the registers within 8 fabric_clk cycles plus 8 core_clk
 cycles after the data phase of the last write, or after the later of the two
-reset releases. SYNC_BUSY reads 1 until the acknowledge of the last send has
-returned and no send is pending, which is within the same bound. It also reads
-1 while the core domain is in reset and from the first transfer after a fabric
-reset until the reset values have been delivered.
+reset releases. Every write to THREAD_ENABLE or PRIORITY that gets OKAY starts
+a send, whatever its size and byte lanes.
+
+SYNC_BUSY is 1 from the data phase of such a write until the acknowledge of the
+last send has returned and no send is pending, which is within the same bound.
+The request takes three core_clk edges and the acknowledge two fabric_clk edges
+to cross, so a read of STATUS whose address phase falls in the data phase of
+the write, or in the fabric cycle after it, always returns 1. SYNC_BUSY also
+reads 1 while the core domain is in reset and from the first transfer after a
+fabric reset until the reset values have been delivered.
 
 
 Resets

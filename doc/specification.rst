@@ -183,22 +183,28 @@ A dispatch sampled at edge d moves as follows:
    * - Edge
      - Work
    * - d
-     - Input registers. Epoch and group-count check, tail advance.
+     - Input registers.
    * - d + 1
-     - Status row written: valid flop set, done set for empty slots and
-       cleared for live ones. Payload registered once on its way across the
-       status array.
+     - Epoch and group-count check on the thread state after edge d, tail
+       advance. Status row written: valid flop set, done set for empty slots
+       and cleared for live ones. Payload registered once on its way across
+       the status array.
    * - d + 2
-     - Macro write registers loaded in the macro channel. Payload buffer fill
-       decided.
+     - Macro write registers loaded in the macro channel. A group then among
+       its thread's four oldest is copied into the payload buffer on the same
+       edge.
    * - d + 3
-     - Macro write. A group copied to the payload buffer is loaded from the
-       write registers on this edge.
+     - Macro write.
 
-The earliest completion is sampled at edge d + 2, reaches C1 at d + 3 and the
-head window at d + 4, when a copied payload has been in the buffer for one
-edge. A group dispatched in cycle d and completed at once is therefore retired
-in cycle d + 7.
+Because the check at d + 1 sees the valid flops after edge d, a group freed by
+a grant at edge d is free for the dispatch sampled on that edge.
+
+The head window reads the payload buffer as it stands after its own edge, so a
+copied payload could already be granted at d + 3. The completions come later.
+The earliest that is recorded is sampled at edge d + 1, written at C1 on d + 2
+and seen by the head window at d + 3, so the group is granted at d + 4 and
+retires in cycle d + 6. When the first completion comes in cycle d + 2, as
+the rules for execution require, the group retires in cycle d + 7.
 
 
 Retire split
@@ -208,9 +214,10 @@ The head window holds two entries per thread, the head group and the group
 after it, registered at C2 from the status flops, the held fault and the
 payload buffer. Each entry carries one ready bit, the grant size and whether
 the grant is partial. A group is ready when its valid flop is set, its payload
-is in the buffer, and either all four done bits are set with no held fault in
-the group, or the held fault is in the group with every slot below it done. The
-first case grants the live micro-ops and the second the slots below the fault.
+is in the buffer after the window's edge, and either all four done bits are set
+with no held fault in the group, or the held fault is in the group with every
+slot below it done. The first case grants the live micro-ops and the second the
+slots below the fault.
 
 The allocation at C3 uses the entry of the new head. That is the look-ahead
 entry when the thread was granted in full at the previous edge, and the head
@@ -239,24 +246,25 @@ waits for a macro read.
 
 - The fill of a group is decided on the edge that loads its macro write
   registers (d + 2). When the group is then among its thread's four oldest,
-  counted from the head after that edge's grant, it is copied from the write
-  registers into the buffer at d + 3.
-- Any other group is read from the macros when it joins the four oldest. The
-  read address register in the macro channel is loaded on the grant edge that
-  makes it join, the macro reads it on the next edge, and the buffer takes the
-  data on the edge after that.
-- A group is ready only when its payload is in the buffer.
+  counted from the head before that edge's grant, it is copied into the
+  buffer on that same edge, from the register that feeds the write registers.
+- Any other group is read from the macros after it joins the four oldest. The
+  occupancy after the join edge shows its entry missing, the read address
+  register in the macro channel is loaded on the next edge, the macro reads
+  it on the edge after, and the buffer takes the data on the edge after that.
+- The head window sees an entry as present from the edge that loads it, and
+  a group is ready only when its payload is present.
 
-A group that joins the four oldest at edge j is in the buffer at j + 2, in the
-head window at j + 3 and can be granted at j + 4. A thread that retires a group
+A group that joins the four oldest at edge j is in the buffer and in the head
+window at j + 3, and can be granted at j + 4. A thread that retires a group
 every cycle grants the fourth group after the joining one at j + 4, so four
 groups is the smallest depth that keeps one thread at one group a cycle. With
 depth D the rate from a backlog is D/4 groups a cycle.
 
-No read meets a write of the same row. A group whose write registers load
-before it joins is written at or before the join edge and read one edge later.
-A group that joins at or before its write-register edge is copied and never
-read. The simulation model of the macro checks this on every edge.
+No read meets a write of the same row. A group that is not copied joins at or
+after its write-register edge d + 2, so the macro reads it at d + 4 or later,
+after its write at d + 3. The simulation model of the macro checks this on
+every edge.
 
 
 Flush and epochs
@@ -271,15 +279,21 @@ by the head cannot be allocated again and completed within one cycle.
 
 When the held fault is in the head group and its older slots are done, the
 retire split grants those slots, sets the thread's flush-pending bit and
-captures group, slot and cause for the flush. The pending bit keeps the thread
-out of the split and holds its head. At each C4 edge the flush registers are
-loaded for the lowest-numbered pending thread, together with whatever retire
-was granted at C3. The same edge empties the thread: valid flops, head, tail,
-held fault, pending bit and payload buffer are cleared, pending macro reads of
-the thread are dropped, its epoch flips, and groups of the thread in the
-dispatch pipeline are squashed so that no write reaches its status or macros.
-The edge also clears the thread's head window, because the window loaded on
-that edge still shows the faulting group as ready.
+captures slot and cause from the head window for the flush. The pending bit
+keeps the thread out of the split and holds its head, which gives flush_group,
+while the payload buffer entry of the head gives flush_pc. A fault recorded
+after the window was loaded cannot change the flush. It could only be older
+through a repeated completion against the rules for execution.
+
+At each C4 edge the flush registers are loaded for the lowest-numbered pending
+thread, together with whatever retire was granted at C3. The same edge empties
+the thread: valid flops, head, tail, held fault, pending bit and payload buffer
+are cleared, pending macro reads of the thread are dropped, its epoch flips,
+and groups of the thread in the dispatch pipeline are squashed, so none of them
+is left valid or in the buffer. A macro write registered before the flush edge
+still takes place on it, into a row that the next group to use it writes again
+before any read. The edge also clears the thread's head window, because the
+window loaded on that edge still shows the faulting group as ready.
 
 Each thread has a one-bit epoch, flipped by the block and by rename on every
 flush of the thread. The dispatch check compares dispatch_epoch with the epoch
@@ -317,10 +331,11 @@ start and four core_clk cycles to land, which makes 4 fabric plus 8 core
 cycles. After a reset release the later half leaves reset within three cycles
 of the other clock, and one send follows.
 
-SYNC_BUSY is the request flag or a send in flight. It reads 1 in the transfer
-after a write to THREAD_ENABLE or PRIORITY, since the read data register takes
-the write's effect on the same edge, and it reads 1 while the handshake is in
-reset.
+SYNC_BUSY is the OR of the request flag, the data phase of a write to
+THREAD_ENABLE or PRIORITY, and a send in flight. The data-phase term is needed
+because a STATUS read right behind the write samples SYNC_BUSY on the edge that
+ends the write, before the request flag or the request toggle has changed. It
+reads 1 while the handshake is in reset.
 
 The holding-register data into the core copy is the one data path that crosses
 the clocks. It is constrained to one core_clk period by a maximum delay,

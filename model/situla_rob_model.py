@@ -121,7 +121,6 @@ class Transit:
     thread: int
     group: int
     payload: Payload
-    copy: bool = False
 
 
 def zero_outputs():
@@ -283,14 +282,6 @@ class SitulaRobModel:
             flush_record[thread] = None
             buffer[thread] = {}
 
-        # C2 head window
-        window = []
-        for thread in range(THREADS):
-            if thread == flush_thread:
-                window.append([None, None])
-                continue
-            window.append([self._candidate(thread, (self.head[thread] + k) % groups) for k in (0, 1)])
-
         # C1 status and fault compare
         faults = [[] for _ in range(THREADS)]
         for completion in self.stage_complete:
@@ -330,13 +321,11 @@ class SitulaRobModel:
                     field(inputs.get("complete_cause", 0), port, 5),
                 ))
 
-        # macro write, buffer copy and macro read
+        # macro write and macro read
         written = set()
         write = self.stage_write
         if write is not None and write.thread != flush_thread:
             written.add((write.thread, write.group))
-            if write.copy:
-                buffer[write.thread][write.group] = write.payload
         for thread, group, payload in self.read_data:
             if thread != flush_thread:
                 buffer[thread][group] = payload
@@ -350,14 +339,27 @@ class SitulaRobModel:
             self.macro[write.thread][write.group] = write.payload
             self.stats["macro_write"] += 1
 
-        # dispatch pipeline
+        # Write registers and buffer copy. The copy is decided on the head before this edge's grant, and the
+        # buffer takes the group on the same edge as the write registers.
         stage_write = None
         carry = self.stage_carry
         if carry is not None and carry.thread != flush_thread:
-            position = (carry.group - head[carry.thread]) % groups
-            copy = position < self.depth
-            self.stats["copy" if copy else "no_copy"] += 1
-            stage_write = Transit(carry.thread, carry.group, carry.payload, copy)
+            position = (carry.group - self.head[carry.thread]) % groups
+            if position < self.depth:
+                buffer[carry.thread][carry.group] = carry.payload
+                self.stats["copy"] += 1
+            else:
+                self.stats["no_copy"] += 1
+            stage_write = carry
+
+        # C2 head window, which sees the buffer as loaded on this edge
+        window = []
+        for thread in range(THREADS):
+            if thread == flush_thread:
+                window.append([None, None])
+                continue
+            window.append([self._candidate(thread, (self.head[thread] + k) % groups, buffer[thread])
+                           for k in (0, 1)])
 
         stage_carry = None
         entering = self.stage_input
@@ -372,10 +374,9 @@ class SitulaRobModel:
         stage_input = None
         if inputs.get("dispatch_valid", 0):
             thread = inputs.get("dispatch_thread", 0) & 3
-            holding = 0 if thread == flush_thread else self.held[thread]
             if inputs.get("dispatch_epoch", 0) & 1 != epoch[thread]:
                 self.stats["dispatch_stale"] += 1
-            elif holding >= groups:
+            elif held[thread] >= groups:
                 self.stats["dispatch_full"] += 1
             else:
                 payload = self._payload(inputs)
@@ -385,17 +386,22 @@ class SitulaRobModel:
                 tail[thread] = (tail[thread] + 1) % groups
                 held[thread] += 1
 
-        # buffer fill by read for the group that joins the oldest
+        # Buffer fill by read. A group past its write registers that is among the oldest but neither in the
+        # buffer nor on its way there is read, one group per thread and edge, from the state before this edge.
         read_address = []
-        unwritten = {(t.thread, t.group) for t in (entering, carry, stage_input) if t is not None}
-        for grant in grants:
-            if grant.partial:
+        unwritten = {(t.thread, t.group) for t in (self.stage_input, self.stage_carry) if t is not None}
+        reading = set(self.read_address) | {(t, g) for t, g, _ in self.read_data}
+        for thread in range(THREADS):
+            if thread == flush_thread:
                 continue
-            thread = grant.thread
-            joining = (head[thread] + self.depth - 1) % groups
-            if self.depth - 1 < held[thread] and (thread, joining) not in unwritten:
-                read_address.append((thread, joining))
-                self.stats["read"] += 1
+            for offset in range(min(self.depth, self.held[thread])):
+                group = (self.head[thread] + offset) % groups
+                if (thread, group) in unwritten:
+                    break
+                if group not in self.buffer[thread] and (thread, group) not in reading:
+                    read_address.append((thread, group))
+                    self.stats["read"] += 1
+                    break
 
         for thread in range(THREADS):
             assert len(buffer[thread]) <= self.depth
@@ -414,8 +420,8 @@ class SitulaRobModel:
 
     # HELPERS
 
-    def _candidate(self, thread, group):
-        if not self.valid[thread][group] or group not in self.buffer[thread]:
+    def _candidate(self, thread, group, buffer):
+        if not self.valid[thread][group] or group not in buffer:
             return None
         done = self.done[thread][group]
         held_fault = self.fault[thread]
@@ -425,7 +431,7 @@ class SitulaRobModel:
                 return Candidate(group, held_fault.slot, True, held_fault.cause)
             return None
         if done == 0xF:
-            return Candidate(group, self.buffer[thread][group].size, False, 0)
+            return Candidate(group, buffer[group].size, False, 0)
         return None
 
     def _check_completion(self, completion):

@@ -229,13 +229,13 @@ def test_flush_of_faulting_head_comes_with_older_uops_after_five_cycles(fault_sl
     assert out["retire_group_done"] == 0
 
 
-def test_completion_one_cycle_after_dispatch_is_recorded_but_slower():
+def test_completion_one_cycle_after_dispatch_is_recorded_and_retires_five_cycles_later():
     bench = Bench()
     values, entry = bench.dispatch(0, 4)
     bench.complete(0, entry, bench.cycle + 1)
     bench.run(values)
     bench.idle(12)
-    assert first_retire_cycle(bench) == entry.cycle + 1 + 6
+    assert first_retire_cycle(bench) == entry.cycle + 1 + 5
 
 
 # THROUGHPUT
@@ -398,7 +398,8 @@ def test_r2_no_macro_read_meets_a_write_and_payload_is_right():
 
 def test_r2_group_joining_the_oldest_around_its_write_edges():
     # Group 4 is dispatched in cycle 4, so its write registers load at edge 6 and the macro write is at edge 7.
-    # Group 0 completes in cycle c and its grant at edge c + 3 makes group 4 join the four oldest.
+    # Group 0 completes in cycle c and its grant at edge c + 3 makes group 4 join the four oldest. A group
+    # that joins on its write-register edge or later is read from the macros.
     paths = {}
     for completion_cycle in range(2, 10):
         bench = Bench(seed=completion_cycle)
@@ -413,9 +414,11 @@ def test_r2_group_joining_the_oldest_around_its_write_edges():
             bench.run(values)
         bench.idle(30)
         assert [group for _, group in bench.retire_cycles[0]] == list(range(8))
+        cycles = [cycle for cycle, _ in bench.retire_cycles[0]]
+        assert cycles == list(range(cycles[0], cycles[0] + 8))
         paths[completion_cycle + 3] = bench.model.stats["read"]
-    assert paths[5] == 0 and paths[6] == 0
-    assert all(paths[join] > 0 for join in range(7, 13))
+    assert paths[5] == 0
+    assert all(paths[join] > 0 for join in range(6, 13))
 
 
 def test_r4_group_sizes_one_to_four_slot_by_slot():
@@ -593,6 +596,51 @@ def test_dispatch_to_a_full_thread_is_dropped():
     bench.run(values)
     assert bench.model.stats["dispatch_full"] == 1
     assert bench.model.tail[3] == 0 and bench.model.held[3] == 48
+
+
+def test_dispatch_on_the_grant_edge_takes_the_freed_group():
+    bench = Bench(groups=48)
+    entries = []
+    for _ in range(48):
+        values, entry = bench.dispatch(3, 1)
+        entries.append(entry)
+        bench.run(values)
+    bench.idle(4)
+    completion = bench.cycle
+    bench.complete(3, entries[0], completion)
+    accepted = []
+    for cycle in range(completion, completion + 6):
+        values = bench.make_group(2)
+        values.update(dispatch_valid=1, dispatch_thread=3, dispatch_epoch=0)
+        dropped = bench.model.stats["dispatch_full"]
+        bench.run(values)
+        if bench.model.stats["dispatch_full"] == dropped:
+            accepted.append(cycle)
+    assert accepted == [completion + 3]
+    assert bench.retire_cycles[3] == [(completion + 5, 0)]
+    assert bench.model.tail[3] == 1 and bench.model.held[3] == 48
+
+
+def test_older_fault_after_a_partial_grant_does_not_change_the_flush():
+    # The repeated completion below breaks the execution rule on purpose.
+    bench = Bench()
+    bench.model = SitulaRobModel(check_protocol=False)
+    values, first = bench.dispatch(0, 4)
+    bench.run(values)
+    values, second = bench.dispatch(1, 4)
+    bench.run(values)
+    bench.complete(0, first, bench.cycle, slots=[0])
+    bench.complete(1, second, bench.cycle, slots=[0, 1])
+    bench.idle(2)
+    fault_cycle = bench.cycle
+    bench.complete(0, first, fault_cycle, slots=[1], faults={1: 24})
+    bench.complete(1, second, fault_cycle, slots=[2], faults={2: 25})
+    bench.run()
+    bench.run(extra=[(1, second.group, 1, 0, 1, 26)])
+    bench.idle(10)
+    assert bench.flushes == [(fault_cycle + 5, 0, 0, 1), (fault_cycle + 6, 1, 0, 2)]
+    assert bench.outputs[fault_cycle + 6]["flush_cause"] == 25
+    assert bench.retired_per_cycle[fault_cycle + 5] == 3
 
 
 def test_configuration_applies_to_the_next_allocation():

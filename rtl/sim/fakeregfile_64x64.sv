@@ -1,0 +1,46 @@
+// Simulation model of the 64x64 register file macro, with the pins of its abstract.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // Read data changes well after the edge. The macro clock runs ahead of the register clock, and in gate
+  // simulation a zero-delay output would be sampled a cycle early.
+  localparam int ACCESS_TIME = 218;
+
+  logic [63:0] memory [64];
+
+  // READ PORT
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= #(ACCESS_TIME) memory[raddr_in];
+    end
+  end
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // ROW CONFLICT
+  // Enables that are still unknown before reset are not reported.
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && wen_in === 1'b1) begin
+      assert (raddr_in != waddr_in)
+      else $error("fakeregfile_64x64 %m: read and write of row %0d on one edge", raddr_in);
+    end
+  end
+
+endmodule
