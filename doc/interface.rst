@@ -644,7 +644,8 @@ Requests that meet
        does not use the group before cycle a + 2.
    * - A configuration change and an allocation
      - Every allocation uses one whole configuration. Which allocation first
-       uses the new one is free within the delivery bound.
+       uses the new one is free between the earliest edge and the bound given
+       under Configuration delivery.
    * - THREAD_ENABLE cleared for a thread with a flush pending
      - The flush still takes place. Only later allocations skip the thread.
    * - An AHB write followed by a read of the same register in the next
@@ -745,6 +746,18 @@ The core copy equals the registers within 8 fabric_clk cycles plus 8 core_clk
 cycles after the data phase of the last write, or after the later of the two
 reset releases. Every write to THREAD_ENABLE or PRIORITY that gets OKAY starts
 a send, whatever its size and byte lanes.
+
+A written value is never used early. Let edge k be the first core_clk edge at
+or after the fabric_clk edge that ends the data phase of the write. The request
+of its send reaches the two synchronizer stages on edges k and k + 1 at the
+earliest, so the core copy takes the value on edge k + 2 at the earliest, and
+the first allocation that can use it is at edge k + 3, with its retire in cycle
+k + 5. The promise is one edge less, which leaves margin for a core_clk edge
+that falls close to the fabric_clk edge. Every allocation up to edge k + 1 uses
+the configuration from before the write, so the retire outputs presented up to
+cycle k + 3 follow it. The reset values that a fabric reset puts in the
+registers obey the same rule, counted from the first fabric_clk edge at which
+fabric_rst_n is low.
 
 SYNC_BUSY is 1 from the data phase of such a write until the acknowledge of the
 last send has returned and no send is pending, which is within the same bound.

@@ -78,8 +78,13 @@ module rob_exception
       logic in_range;
       logic exists;
 
-      assign live = port_valid[p] & port_exception[p] & (port_thread[p] == 2'(t)) & (port_epoch[p] == thread_epoch[t]);
-      assign in_range = (port_group[p] >= head_group[t]) ^ (port_group[p] >= tail_group[t]) ^ (tail_group[t] < head_group[t]);
+      assign live = port_valid[p]
+                  & port_exception[p]
+                  & (port_thread[p] == 2'(t))
+                  & (port_epoch[p] == thread_epoch[t]);
+      assign in_range = (port_group[p] >= head_group[t])
+                      ^ (port_group[p] >= tail_group[t])
+                      ^ (tail_group[t] < head_group[t]);
       assign exists = {1'b0, port_group[p]} < 7'(GROUPS_PER_THREAD);
       assign candidate_valid[p + 1] = live & exists & (partition_full[t] | in_range);
       assign candidate_group[(p + 1) * 6 +: 6] = port_group[p];

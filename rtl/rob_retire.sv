@@ -77,7 +77,9 @@ module rob_retire
     for (genvar t = 0; t < THREADS; t++) begin : g_thread
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         if (s <= i) begin : g_reachable
-          assign source[t * SLOTS + s] = alloc_grant[t] & (alloc_size[t] > 3'(s)) & (alloc_start[t] == 4'(i - s));
+          assign source[t * SLOTS + s] = alloc_grant[t]
+                                       & (alloc_size[t] > 3'(s))
+                                       & (alloc_start[t] == 4'(i - s));
         end else begin : g_unreachable
           assign source[t * SLOTS + s] = 1'b0;
         end

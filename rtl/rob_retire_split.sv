@@ -90,7 +90,9 @@ module rob_retire_split
       assign older_done = &(head_done[t][k] | ~older_slots);
       assign all_done = &head_done[t][k];
 
-      assign candidate_ready[t][k] = head_valid[t][k] & payload_present[t][k] & (fault_here ? older_done : all_done);
+      assign candidate_ready[t][k] = head_valid[t][k]
+                                   & payload_present[t][k]
+                                   & (fault_here ? older_done : all_done);
       assign candidate_partial[t][k] = fault_here;
       assign candidate_size[t][k] = fault_here ? {1'b0, fault_slot[t]} : payload_size[t][k];
     end
@@ -134,7 +136,10 @@ module rob_retire_split
     assign triple_fits[x] = sum <= 5'd8;
   end
 
-  assign quad_sum = {2'b00, window_size[0]} + {2'b00, window_size[1]} + {2'b00, window_size[2]} + {2'b00, window_size[3]};
+  assign quad_sum = {2'b00, window_size[0]}
+                  + {2'b00, window_size[1]}
+                  + {2'b00, window_size[2]}
+                  + {2'b00, window_size[3]};
   assign quad_fits = quad_sum <= 5'd8;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_split

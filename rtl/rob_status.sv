@@ -131,7 +131,8 @@ module rob_status
           always_comb begin
             completed = '0;
             for (int p = 0; p < PORTS; p++) begin
-              completed = completed | ({SLOTS{upper_line[p * LINES + t * 8 + b]}} & lower_line[p * 32 + i * 4 +: 4]);
+              completed = completed
+                        | ({SLOTS{upper_line[p * LINES + t * 8 + b]}} & lower_line[p * 32 + i * 4 +: 4]);
             end
           end
 

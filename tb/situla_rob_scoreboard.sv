@@ -159,6 +159,7 @@ module situla_rob_scoreboard (
   // CONFIGURATION CANDIDATES
   logic [11:0] config_value [CONFIG_DEPTH];
   realtime     config_time [CONFIG_DEPTH];
+  realtime     config_earliest [CONFIG_DEPTH];   // first allocation edge that may use the value
   int          config_entries;
   realtime     config_settle;
   realtime     core_edge;
@@ -179,6 +180,7 @@ module situla_rob_scoreboard (
     hypotheses = 64'd1;
     config_value[0] = CONFIG_RESET;
     config_time[0] = 0;
+    config_earliest[0] = 0;
     config_entries = 1;
     config_settle = 0;
     core_edge = 0;
@@ -224,13 +226,14 @@ module situla_rob_scoreboard (
     if (!core_rst_n) begin
       config_value[0] = CONFIG_RESET;
       config_time[0] = $realtime;
+      config_earliest[0] = $realtime;
       config_entries = 1;
       if (config_settle < $realtime + core_period + delivery_bound())
         config_settle = $realtime + core_period + delivery_bound();
       core_reset_seen = 1;
     end else if (core_reset_seen) begin
       core_reset_seen = 0;
-      append_config(register_image, $realtime);
+      append_config(register_image, $realtime, $realtime + 0.001);
       if (config_settle < $realtime + delivery_bound())
         config_settle = $realtime + delivery_bound();
     end
@@ -252,27 +255,30 @@ module situla_rob_scoreboard (
   end
 
   // The register image changes just before the fabric edge that ends the data
-  // phase, so the change is dated at that edge.
+  // phase, so the change is dated at that edge. The first core edge at or after
+  // it is edge k, and allocations up to edge k + 1 must still use the old value.
   always @(register_image) begin
     logic [11:0] value;
     value = register_image;
     @(posedge fabric_clk);
-    append_config(value, $realtime);
+    append_config(value, $realtime, $realtime + 2.0 * core_period - 0.0005);
     if (config_settle < $realtime + delivery_bound())
       config_settle = $realtime + delivery_bound();
   end
 
-  function automatic void append_config(logic [11:0] value, realtime stamp);
+  function automatic void append_config(logic [11:0] value, realtime stamp, realtime earliest);
     if (config_value[config_entries - 1] == value) return;
     if (config_entries == CONFIG_DEPTH) begin
       for (int i = 1; i < CONFIG_DEPTH; i++) begin
         config_value[i - 1] = config_value[i];
         config_time[i - 1] = config_time[i];
+        config_earliest[i - 1] = config_earliest[i];
       end
       config_entries--;
     end
     config_value[config_entries] = value;
     config_time[config_entries] = stamp;
+    config_earliest[config_entries] = earliest;
     config_entries++;
   endfunction
 
@@ -283,12 +289,14 @@ module situla_rob_scoreboard (
     if (allocation_time > config_settle && config_entries > 1) begin
       config_value[0] = config_value[config_entries - 1];
       config_time[0] = config_time[config_entries - 1];
+      config_earliest[0] = config_earliest[config_entries - 1];
       config_entries = 1;
     end
     while (config_entries > 1 && config_time[1] + 2.0 * delivery_bound() < allocation_time) begin
       for (int i = 1; i < config_entries; i++) begin
         config_value[i - 1] = config_value[i];
         config_time[i - 1] = config_time[i];
+        config_earliest[i - 1] = config_earliest[i];
       end
       config_entries--;
     end
@@ -341,7 +349,7 @@ module situla_rob_scoreboard (
       if (!hypotheses[h]) continue;
       if (first_hypothesis < 0) first_hypothesis = h;
       for (int k = 0; k < config_entries; k++) begin
-        if (k > 0 && config_time[k] >= allocation_time) continue;
+        if (k > 0 && config_earliest[k] > allocation_time) continue;
         result = predict(h, config_value[k]);
         if (result >= 0 && expected == observed) begin
           next_hypotheses[result] = 1;

@@ -308,6 +308,7 @@ module situla_rob_tb;
   int   flush_total [THREADS];
   int   last_flush [THREADS];
   int   last_flush_slot [THREADS];
+  int   last_flush_group [THREADS];
   int   flush_log_thread [$];
   int   flush_log_cycle [$];
   int   dispatched_uops;
@@ -362,6 +363,7 @@ module situla_rob_tb;
       flush_total[t] = 0;
       last_flush[t] = -100;
       last_flush_slot[t] = 0;
+      last_flush_group[t] = 0;
     end
     clear_rename();
     drive_dispatch_idle();
@@ -620,6 +622,7 @@ module situla_rob_tb;
       flush_total[f]++;
       last_flush[f] = cycle;
       last_flush_slot[f] = flush_slot;
+      last_flush_group[f] = flush_group;
       flush_log_thread.push_back(f);
       flush_log_cycle.push_back(cycle);
       rename_apply_cycle[f] = cycle + rename_delay;
@@ -894,9 +897,11 @@ module situla_rob_tb;
     int start;
     int delays [4];
 
-    backlog(4'b0100, 24, 4, released);
-    expect_rate(released + 5, 24, 4, "one thread backlog");
-    drain();
+    for (int t = 0; t < THREADS; t++) begin
+      backlog(4'(1 << t), 24, 4, released);
+      expect_rate(released + 5, 24, 4, $sformatf("thread %0d backlog", t));
+      drain();
+    end
 
     // From empty, one bubble before group `gap`
     delays = '{2, 3, 4, 6};
@@ -924,14 +929,16 @@ module situla_rob_tb;
     end
 
     // A long stream with completions in reverse group order
-    start = rename_tail[1];
-    for (int k = 0; k < 20; k++) send(1, random_range(1, 4));
-    step(2);
-    for (int k = 19; k >= 0; k--) begin
-      complete_whole_group(1, start + k, 0);
-      step();
+    for (int t = 0; t < THREADS; t++) begin
+      start = rename_tail[t];
+      for (int k = 0; k < 20; k++) send(t, random_range(1, 4));
+      step(2);
+      for (int k = 19; k >= 0; k--) begin
+        complete_whole_group(t, start + k, 0);
+        step();
+      end
+      drain();
     end
-    drain();
   endtask
 
   task automatic fault_at_head(int t, int size, int fault_slot, logic [4:0] cause);
@@ -948,6 +955,62 @@ module situla_rob_tb;
     if (at < 0 || last_flush[t] != at || last_flush_slot[t] != fault_slot)
       report($sformatf("fault in slot %0d of thread %0d did not flush", fault_slot, t));
     step(6);
+  endtask
+
+  // Ports 7 and round pair up, and so do the others at equal distance from
+  // round, which gives every pair of ports once in seven rounds. Pair j goes to
+  // thread j + shift, and order picks the port that carries the older fault.
+  task automatic fault_pairs(int round, int shift, int order);
+    int         first [THREADS];
+    int         old_group [THREADS];
+    int         old_slot [THREADS];
+    int         young_group [THREADS];
+    int         young_slot [THREADS];
+    logic [4:0] old_cause [THREADS];
+    int         pair [4][2];
+    int         t;
+    int         log_start;
+
+    pair[0] = '{7, round};
+    for (int i = 1; i < 4; i++) pair[i] = '{(round + i) % 7, (round + 7 - i) % 7};
+
+    for (t = 0; t < THREADS; t++) begin
+      first[t] = rename_tail[t];
+      for (int k = 0; k < 3; k++) send(t, 4);
+    end
+
+    for (t = 0; t < THREADS; t++) begin
+      old_group[t] = (first[t] + random_below(2)) % GROUPS;
+      old_slot[t] = random_below(4);
+      if (old_group[t] != first[t]) complete_whole_group(t, first[t], 2);
+      for (int s = 0; s < old_slot[t]; s++) complete(t, old_group[t], s, 2);
+      if (old_slot[t] < 3 && 1'(random_word())) begin
+        young_group[t] = old_group[t];
+        young_slot[t] = random_range(old_slot[t] + 1, 3);
+      end else begin
+        young_group[t] = (old_group[t] + 1 + random_below((first[t] + 2 - old_group[t] + GROUPS) % GROUPS)) % GROUPS;
+        young_slot[t] = random_below(4);
+      end
+      old_cause[t] = 5'(random_word());
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      t = (j + shift) % THREADS;
+      complete(t, old_group[t], old_slot[t], 4, 1, old_cause[t], pair[j][order]);
+      complete(t, young_group[t], young_slot[t], 4, 1, ~old_cause[t], pair[j][1 - order]);
+    end
+
+    log_start = flush_log_cycle.size();
+    step(16);
+    if (flush_log_cycle.size() - log_start != THREADS)
+      report($sformatf("round %0d: %0d threads faulted, %0d flushes", round, THREADS,
+                       flush_log_cycle.size() - log_start));
+    for (t = 0; t < THREADS; t++) begin
+      if (last_flush_group[t] != old_group[t] || last_flush_slot[t] != old_slot[t])
+        report($sformatf("thread %0d flushed g%0d s%0d, the older fault was g%0d s%0d", t, last_flush_group[t],
+                         last_flush_slot[t], old_group[t], old_slot[t]));
+    end
+    drain(100);
   endtask
 
   task automatic test_faults();
@@ -1036,6 +1099,15 @@ module situla_rob_tb;
       drain(100);
     end
 
+    // Two faults of one thread in one cycle on every pair of ports. The groups
+    // start near the end of the numbering, so some pairs straddle the wrap.
+    for (int t = 0; t < THREADS; t++)
+      while (rename_tail[t] != GROUPS - 6) send(t, 1, COMPLETE_AUTO);
+    drain(100);
+    for (int round = 0; round < 7; round++)
+      for (int shift = 0; shift < THREADS; shift++)
+        for (int order = 0; order < 2; order++) fault_pairs(round, shift, order);
+
     // Within one group, slot 3 faults before slot 1
     send(3, 4);
     g[0] = last_group[3];
@@ -1114,6 +1186,54 @@ module situla_rob_tb;
     drain();
   endtask
 
+  // Faulting completions with the current epoch to the group below an odd head
+  // and to the group at the tail, neither of them allocated. Each port carries
+  // both for every thread, once with the thread empty and once with two groups
+  // held. A lap of every thread follows, so that a fault held by mistake
+  // flushes a later use of its group.
+  task automatic faults_outside_window();
+    int head [THREADS];
+    int outside [2];
+    int done_before [THREADS];
+
+    for (int round = 0; round < 16; round++) begin
+      for (int t = 0; t < THREADS; t++)
+        if (rename_tail[t] % 2 == 0) send(t, 1, COMPLETE_AUTO);
+      drain(100);
+      for (int t = 0; t < THREADS; t++) begin
+        head[t] = rename_tail[t];
+        if (round >= 8) begin
+          send(t, 4);
+          send(t, 2);
+        end
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        outside[0] = (head[t] + GROUPS - 1) % GROUPS;
+        outside[1] = rename_tail[t];
+        for (int kind = 0; kind < 2; kind++)
+          complete(t, outside[kind], random_below(4), 0, 1, 5'(random_word()), (2 * t + kind + round) % 8);
+      end
+      step(3);
+      if (round >= 8) begin
+        for (int t = 0; t < THREADS; t++) begin
+          complete_whole_group(t, head[t], 0);
+          complete_whole_group(t, head[t] + 1, 1);
+        end
+      end
+    end
+    drain(100);
+
+    traffic_threads = 4'hf;
+    full_groups = 0;
+    delay_low = 2;
+    delay_high = 5;
+    for (int t = 0; t < THREADS; t++) done_before[t] = group_done_count[t];
+    traffic = TRAFFIC_ROTATE;
+    for (int t = 0; t < THREADS; t++)
+      while (group_done_count[t] < done_before[t] + GROUPS + 2) step();
+    drain();
+  endtask
+
   task automatic test_flush_epoch();
     int   g;
     int   young;
@@ -1186,6 +1306,8 @@ module situla_rob_tb;
       for (int k = 1; k <= 5; k++) complete_whole_group(t, g + k, k);
       drain(100);
     end
+
+    faults_outside_window();
 
     // A completion presented with the dispatch of its group is dropped
     for (int t = 0; t < THREADS; t++) begin
@@ -1286,6 +1408,21 @@ module situla_rob_tb;
     step(12);
   endtask
 
+  // A backlog of one thread retires a group a cycle while a write clears its
+  // enable, alone or right behind a write of PRIORITY whose send is still in
+  // flight. The scoreboard requires the old configuration for the allocations
+  // up to the second core edge after each write.
+  task automatic disable_in_stream(int t, logic behind_weight);
+    int released;
+    backlog(4'(1 << t), 20, 4, released);
+    step(random_range(0, 3));   // phase of the write against the stream
+    if (behind_weight) u_ahb.write(12'h004, random_word());
+    u_ahb.write(12'h000, {28'd0, 4'hf & ~4'(1 << t)});
+    ahb_settle();
+    set_config(4'hf, 8'h00);
+    drain(200);
+  endtask
+
   task automatic test_config();
     logic [7:0] weights [8];
     int         done_before;
@@ -1300,6 +1437,10 @@ module situla_rob_tb;
       probe_order(3);
       drain(200);
     end
+
+    // Writes that land while one thread streams
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < 6; k++) disable_in_stream(t, k % 2 == 1);
 
     // Round robin among equal weights
     set_config(4'hf, 8'h00);

@@ -14,8 +14,8 @@ module fakeregfile_64x64 (
   timeunit 1ps;
   timeprecision 1ps;
 
-  // Read data changes well after the edge. The macro clock runs ahead of the register clock, and in gate
-  // simulation a zero-delay output would be sampled a cycle early.
+  // Read data appears after the access time of the Liberty view. The macro clock comes from an earlier branch
+  // than the register clock, and a zero-delay output could be sampled a cycle early in gate simulation.
   localparam int ACCESS_TIME = 218;
 
   logic [63:0] memory [64];
