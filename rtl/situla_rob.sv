@@ -2,7 +2,7 @@
 module situla_rob
   import rob_pkg::*;
 #(
-  parameter int GROUPS_PER_THREAD = 64
+  parameter int GROUPS_PER_THREAD = 61
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

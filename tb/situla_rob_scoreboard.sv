@@ -55,7 +55,7 @@ module situla_rob_scoreboard (
 );
 
   localparam int THREADS = 4;
-  localparam int GROUPS = 64;
+  localparam int GROUPS = 61;
   localparam int NEVER = 32'h3fff_ffff;
   localparam logic [11:0] CONFIG_RESET = 12'h00f;   // weights 0, all threads enabled
   localparam int CONFIG_DEPTH = 64;

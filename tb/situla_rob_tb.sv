@@ -3,7 +3,7 @@
 module situla_rob_tb;
 
   localparam int THREADS = 4;
-  localparam int GROUPS = 64;
+  localparam int GROUPS = 61;
   localparam int STALE_WINDOW = 6;
   localparam real FABRIC_PERIOD = 2.5;
 
