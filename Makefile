@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/situla_rob.toml
+
+.PHONY: all test model-test function function-full signoff-early ci clean
+
+all: place
+
+# MODEL AND BENCH
+model-test:
+	$(PYTHON) -m pytest -q model
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+function-full:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function-full
+
+test: model-test function-full
+
+# FLOW
+include flow/flow.mk
+
+ci: test place check-place check-floorplan check-floorplan-bad check-no-slvt-bad early
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,114 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+FLOW_RTL ?=
+FLOW_PYTHON ?= python3
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/base
+FLOW_KEYS = $(FLOW_WORK)/keys
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(FLOW_RTL),VERILOG_FILES='$(abspath $(FLOW_RTL))')
+
+RTL_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(filter-out rtl/sim/%,$(shell find rtl -name '*.sv' 2>/dev/null))))
+
+# STAGE KEYS
+# A key holds the hash of a stage's inputs and is rewritten only when that hash
+# changes, so make's date test on it reruns a stage exactly when content changed.
+define write_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_CORES)' | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_KEYS)/libraries.key: flow-force
+	$(call write_key,flow/config.mk flow/remove_slvt.py)
+
+$(FLOW_KEYS)/synth.key: flow-force $(FLOW_WORK)/libraries/libraries.mk
+	$(call write_key,$(RTL_FILES) flow/config.mk $(FLOW_WORK)/libraries/libraries.mk constraints/situla_rob_func.sdc \
+		flow/synth_clock_gate.tcl flow/rob_clock_gate_map.v scripts/check_no_slvt.py)
+
+$(FLOW_KEYS)/floorplan.key: flow-force $(FLOW_KEYS)/synth.key
+	$(call write_key,$(FLOW_KEYS)/synth.key flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+
+$(FLOW_KEYS)/place.key: flow-force $(FLOW_KEYS)/floorplan.key
+	$(call write_key,$(FLOW_KEYS)/floorplan.key flow/scan_stitch.tcl flow/connect_supplies.tcl)
+
+# LIBRARIES
+$(FLOW_WORK)/libraries/libraries.mk: $(FLOW_KEYS)/libraries.key
+	$(ORFS) LIBRARY_QUERY=1 print-LIB_FILES print-SLOW_LIB_FILES print-FAST_LIB_FILES \
+		print-ADDITIONAL_LIBS print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES \
+		| $(FLOW_PYTHON) flow/remove_slvt.py $(FLOW_WORK)/libraries
+	touch $@
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_PYTHON) scripts/check_no_slvt.py $(FLOW_RESULTS)/1_2_yosys.v || { rm -f $@; exit 1; }
+
+# FLOORPLAN
+.PHONY: floorplan
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_KEYS)/floorplan.key $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+.PHONY: place
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# CHECKS
+.PHONY: check-place check-floorplan check-floorplan-bad check-no-slvt-bad early
+check-place: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_PYTHON) scripts/check_flow_place.py --work $(FLOW_WORK)
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_PYTHON) scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/3_place.odb
+
+# Each of these passes only when its check reads the bad case and rejects it.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_WORK)
+	@if $(FLOW_PYTHON) scripts/check_floorplan.py --config flow/config.mk --def tests/cases/floorplan_bad.def \
+		> $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+		cat $(FLOW_WORK)/check_floorplan_bad.log; echo "check_floorplan.py accepted tests/cases/floorplan_bad.def"; exit 1; fi
+	@cat $(FLOW_WORK)/check_floorplan_bad.log
+	@grep -q '^MISS' $(FLOW_WORK)/check_floorplan_bad.log
+
+check-no-slvt-bad:
+	@mkdir -p $(FLOW_WORK)
+	@if $(FLOW_PYTHON) scripts/check_no_slvt.py tests/cases/netlist_slvt.v > $(FLOW_WORK)/check_no_slvt_bad.log 2>&1; then \
+		cat $(FLOW_WORK)/check_no_slvt_bad.log; echo "check_no_slvt.py accepted tests/cases/netlist_slvt.v"; exit 1; fi
+	@cat $(FLOW_WORK)/check_no_slvt_bad.log
+	@grep -q 'SLVT instances' $(FLOW_WORK)/check_no_slvt_bad.log
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/situla_rob.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# REPORTS
+.PHONY: place-report
+place-report: $(FLOW_RESULTS)/3_place.odb
+	SLOW_LIB_FILES="$$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
+		PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/report_place_timing.tcl \
+		> $(FLOW_WORK)/reports/place_timing.txt
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/place_boxes.txt \
+		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/reports/place_boxes.txt $(FLOW_WORK)/reports/place.png
