@@ -14,7 +14,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
 function-full:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function-full
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-full
 
 test: model-test function-full
 

@@ -8,9 +8,12 @@ and recomputed its budgets. R1 to R13 are their findings on the plan. S1 and S2
 come from the second review, of the plan as fixed. Every fix below is part of
 *situla-rob specification* and *situla-rob interface*.
 
-Bench runs are selected with +test=NAME. Model tests are the pytest cases of
-the Python reference model. A row marked planned names a run that does not
-exist yet.
+Bench runs are selected with +test=NAME. The twelve runs (the ten tests, with
+faults and flush_epoch again on other seeds) use the default of 61 groups a
+thread, and all pass in a run of the sign-off command's lock, design, bench,
+coverage and mutant checks on the current RTL. That run covered every line and
+115 of 116 branches, and caught 28 of 30 mutants and 18 of 20 control mutants.
+Model tests are the pytest cases of the Python reference model.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,8 @@ exist yet.
      - high
      - A valid flop per group, set by the dispatch write and cleared by the
        grant. A group is ready only when valid.
-     - Bench wrap and workload (planned). Model tests
+     - Bench wrap, including an empty thread whose next group comes on its
+       second lap, and workload. Model tests
        test_r1_no_stale_row_retires_after_a_full_lap and
        test_sustained_four_threads_four_uops_per_cycle_past_wrap.
    * - R2
@@ -41,15 +45,16 @@ exist yet.
      - The fill is decided on the edge that loads the write registers. A
        group then among the oldest is copied from them, any other is read
        after it joins.
-     - Bench stream (planned), with the macro model's assertion on a read
-       meeting a write. Model tests test_r2_group_joining_the_oldest_around_its_write_edges
-       and test_r2_no_macro_read_meets_a_write_and_payload_is_right.
+     - Bench stream, with the macro model's assertion on a read meeting a
+       write. Model tests
+       test_r2_group_joining_the_oldest_around_its_write_edges and
+       test_r2_no_macro_read_meets_a_write_and_payload_is_right.
    * - R3
      - Counted on the pins, C0 to C4 already take five cycles, and a flush one
        cycle after the retire of the older micro-ops took six.
      - high
      - No stage on this route. The flush is loaded at C4 with that retire.
-     - Bench latency (planned), printing FIGURE head_latency_cycles. Model
+     - Bench latency, which measures 5 cycles (head_latency_cycles). Model
        tests test_latency_is_five_cycles_from_last_completion and
        test_flush_of_faulting_head_comes_with_older_uops_after_five_cycles.
    * - R4
@@ -58,8 +63,9 @@ exist yet.
      - medium
      - Four slot-valid bits in the group word (60 of 64 bits), carried into
        the payload buffer.
-     - Every bench run uses groups of one to four micro-ops (planned). Model
-       test test_r4_group_sizes_one_to_four_slot_by_slot.
+     - Bench faults, flush_epoch, wrap, config, ahb and resets, whose random
+       traffic uses groups of one to four. Model test
+       test_r4_group_sizes_one_to_four_slot_by_slot.
    * - R5
      - The window loaded on the grant edge still showed a partially granted
        thread as ready, so its older micro-ops retired twice or a younger
@@ -68,7 +74,8 @@ exist yet.
      - A flush-pending bit, set with the partial grant, takes the thread out
        of the split and holds its head. Pending threads flush one a cycle in
        thread order, and the flush edge clears the thread's window.
-     - Bench faults (planned). Model tests
+     - Bench faults, with two to four threads faulting in one cycle. Model
+       tests
        test_r5_faults_in_several_threads_flush_one_per_cycle_in_thread_order
        and test_r5_partially_granted_thread_does_not_retire_again_before_its_flush.
    * - R6
@@ -79,7 +86,8 @@ exist yet.
      - A one-bit epoch per thread on dispatch_epoch. Stale dispatches are
        dropped, and the flush squashes the thread's groups in the dispatch
        pipeline.
-     - Bench flush_epoch (planned). Model test
+     - Bench flush_epoch, with rename acting on the flush zero to three
+       cycles late. Model test
        test_r6_stale_dispatches_around_a_flush_are_dropped.
    * - R7
      - A faulting completion sampled on the flush edge became the held fault
@@ -88,9 +96,9 @@ exist yet.
      - Completions carry complete_epoch. Stale ones and those to unallocated
        groups are dropped from the status write and the fault compare, and
        the flush wins on its own edge.
-     - Bench flush_epoch at GROUPS_PER_THREAD 48 and 64 (planned). Model
-       test test_r7_stale_completions_on_and_after_the_flush_leave_no_fault
-       at 48 and 64.
+     - Bench flush_epoch. Model test
+       test_r7_stale_completions_on_and_after_the_flush_leave_no_fault at
+       48, 61 and 64 groups.
    * - R8
      - With toggle registers reset per domain, a core reset after an even
        number of writes left the core on reset values while AHB read back
@@ -99,8 +107,9 @@ exist yet.
      - Both halves of the handshake are held in reset while either reset is
        asserted. The whole set is sent from a holding register after every
        write and whenever the handshake leaves reset.
-     - Bench resets and config (planned): each reset alone in mid-traffic and
-       in each cycle of a transfer, then the core copy against an AHB read.
+     - Bench resets and config. Each reset alone in mid-traffic and in each
+       cycle of a configuration transfer, then the core copy against an AHB
+       read.
    * - R9
      - A two-flop reset synchronizer released the port logic two edges after
        its neighbours, so a transfer in the first cycles after reset was
@@ -109,16 +118,16 @@ exist yet.
      - Each reset is released synchronously outside and used directly as a
        synchronous reset. Only the handshake sees the other domain's reset
        through rob_reset_sync.
-     - Bench resets (planned): an access in the first cycle after each reset
-       on every port. Model test
+     - Bench resets, with an access on every port in the first cycle after
+       each reset. Model test
        test_core_reset_clears_outputs_and_accepts_dispatch_in_first_cycle.
    * - R10
      - With the bus idle during reset, a register behind a clock gate saw no
        edge and kept its old value.
      - medium
      - Each domain's reset is ORed into every gate enable of that domain.
-     - Bench resets from a random start state with no traffic (planned), and
-       the four-state reset simulation (planned).
+     - Bench resets, both resets from a random state with the traffic
+       stopped. The four-state reset simulation is not written yet.
    * - R11
      - With SDFH clock-to-QN of about 130 ps, 35 ps setup and derate on
        unshared clock, logic gets about 900 ps (20 gates), not 25 to 30
@@ -127,8 +136,10 @@ exist yet.
      - medium
      - The budget is restated. The compare sits beside the completion input
        registers with a head pointer copy a cycle late.
-     - Placement timing at SS with scan flops, clock gates, derate and
-       uncertainty, worst paths per stage recorded in runs/ (planned).
+     - Placement timing at SS with ideal clocks (run first-placement, WNS
+       +38.4 ps, TNS 0, exception compare 142 ps of slack), in *First
+       placement at 1176 ps*. Timing after the tree and routing is not run
+       yet.
    * - R12
      - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
        the macros' 50 ps hold, which leaves hold repair to buffer most of the
@@ -136,15 +147,18 @@ exist yet.
      - medium
      - The macro clock is at least 50 ps early at FF, and every macro input
        is driven from a register in its channel.
-     - Hold at FF after the clock tree, with the count of hold buffers on
-       macro inputs (planned, not yet run).
+     - Not run yet. The stock tree (run trial-stock-cts, in *Trial clock
+       tree with the stock settings*) ran out of hold buffers (RSZ-0060),
+       because the constraints were not read again after the tree was built.
+       A tree stage of our own is the next work.
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the
        starting utilization to about 55%.
      - medium
      - The outline is sized from the scan-swapped area with taps at 52%.
-     - Floorplan check in CI, scripts/check_floorplan.py (planned).
+     - scripts/check_floorplan.py in CI, which reads 52.27% on the placed
+       design of run first-placement.
    * - S1
      - A fabric reset during a send reset the holding register while the core
        half, not yet in reset, was loading its copy from it. The core copy
@@ -153,8 +167,8 @@ exist yet.
      - The holding register has no reset and loads only on the edge that
        starts a send, after the handshake has left reset. The minimum fabric
        reset of 8 fabric_clk cycles lets the core half enter reset first.
-     - Bench resets (planned): fabric reset at its minimum length in each
-       cycle of a transfer, then the core copy against an AHB read.
+     - Bench resets, with a reset at its minimum length in each cycle of a
+       configuration transfer, then the core copy against an AHB read.
    * - S2
      - With a three-group buffer, one thread retiring a group every cycle
        needs the group that joins the buffer at the grant of the previous
@@ -164,7 +178,7 @@ exist yet.
      - The buffer is four groups deep with the copy-or-read rule on the four
        oldest, and a thread is ready only when its head group's payload is in
        the buffer.
-     - Bench stream (planned). Model tests
+     - Bench stream, a backlog on every thread. Model tests
        test_s2_backlog_streams_one_group_per_cycle_through_the_read_path and
        test_s2_three_group_buffer_cannot_stream, which shows the three-group
        buffer draining three groups in four cycles.

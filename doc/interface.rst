@@ -22,7 +22,7 @@ Conventions
   cycle n + 1.
 - Every output is driven straight from a register.
 - A micro-op is named by {thread, group, slot}. Each thread owns
-  GROUPS_PER_THREAD groups (64 by default, 48 to 64 allowed) numbered from 0.
+  GROUPS_PER_THREAD groups (61 by default, 48 to 64 allowed) numbered from 0.
   Groups are allocated in order from the thread's tail, which wraps from
   GROUPS_PER_THREAD - 1 to 0. Both the block and rename start every tail at
   group 0 after reset.
@@ -408,7 +408,8 @@ AHB-Lite slave (north edge)
      - out
      - 32
      - fabric_clk
-     - Read data. 0 outside the data phase of an OKAY read.
+     - Read data. 0 outside the data phase of an OKAY read. Bits [31:8]
+       always read 0.
    * - ahb_hreadyout
      - out
      - 1
@@ -455,7 +456,8 @@ writes.
      - 1
      - RO
      - 1 while the core copy of THREAD_ENABLE and PRIORITY may differ from
-       the registers. Writes are ignored with an OKAY response.
+       the registers, except in the first cycles of a core reset (see
+       Configuration delivery). Writes are ignored with an OKAY response.
 
 Every offset from 0x00C to 0xFFF is unmapped.
 
@@ -627,6 +629,12 @@ Requests that meet
      - No effect. The retire slots carry the micro-ops below the fault that
        sized the grant, and the flush names that fault, also when it waits
        for lower-numbered threads. The flush clears the later fault.
+   * - A repeated faulting completion of a micro-op already done, recorded
+       at the edge of its group's full grant (only possible against the
+       repeat rule for execution)
+     - The group retires whole and the fault is discarded. A younger fault
+       that the thread held before is discarded with it, so its group can
+       retire whole.
    * - Several threads pending a flush
      - One flush a cycle in thread-number order. Their older micro-ops
        retire with their grants, independent of the flush order.
@@ -680,8 +688,8 @@ Drop rules
      - core_rst_n is low at edge n or n + 1, or complete_epoch differs from
        the thread's epoch at edge n + 1, or the group is not allocated at edge
        n + 1 (never dispatched, dispatched in cycle n or later, already
-       retired, or a group number of GROUPS_PER_THREAD or more), or the thread
-       is flushed at edge n + 1.
+       retired, or a group number of GROUPS_PER_THREAD or more, which is 61
+       to 63 by default), or the thread is flushed at edge n + 1.
    * - AHB transfer
      - fabric_rst_n is low, or the address is unmapped, or ahb_hsize is wider
        than 32 bits. The last two get an ERROR response.
@@ -695,7 +703,9 @@ Rules for rename and execution
 
 The block relies on these rules and does not check them.
 
-- dispatch_uop_valid is one of 4'b0001, 4'b0011, 4'b0111 and 4'b1111.
+- dispatch_uop_valid is one of 4'b0001, 4'b0011, 4'b0111 and 4'b1111. The
+  group size at retire is decoded from these four patterns only, so any other
+  pattern retires a wrong number of micro-ops.
 - Rename never dispatches to a thread that holds GROUPS_PER_THREAD groups. It
   keeps the count described under Dispatch.
 - Rename flips its epoch of a thread on each flush_valid for that thread, and
@@ -765,7 +775,10 @@ The request takes three core_clk edges and the acknowledge two fabric_clk edges
 to cross, so a read of STATUS whose address phase falls in the data phase of
 the write, or in the fabric cycle after it, always returns 1. SYNC_BUSY also
 reads 1 while the core domain is in reset and from the first transfer after a
-fabric reset until the reset values have been delivered.
+fabric reset until the reset values have been delivered. The core reset reaches
+the fabric side through a synchronizer, so for up to about three fabric_clk
+cycles after core_rst_n is asserted SYNC_BUSY can still read 0, although the
+core copy has already gone to its reset values.
 
 
 Resets
@@ -789,7 +802,8 @@ after its own domain's reset is released is accepted.
        core copy of the configuration (enables 0xF, weights 0). No dispatch or
        completion is accepted. Every east output is 0 from the cycle after the
        first edge with core_rst_n low. The AHB port keeps working and the AHB
-       registers keep their values.
+       registers keep their values. SYNC_BUSY reads 1 from at most about
+       three fabric_clk cycles after core_rst_n falls.
      - The registers are sent again and reach the core copy within the bound.
    * - fabric_rst_n alone
      - 8 fabric_clk cycles

@@ -112,6 +112,13 @@ Units
      - Macro, integrated clock gate (ICGx1), two-flop synchronizer, reset
        level synchronizer with a test_mode bypass.
 
+The unit list in *situla-rob requirements* (section Function) keeps an
+exception bit beside the done bit of every micro-op. We keep no exception flop
+per micro-op. Only the oldest fault of a thread can end in a flush, so the held
+fault of each thread (group, slot and cause) in rob_exception serves instead,
+and the status rows hold done bits alone. At 61 groups this leaves out 976
+flops together with their write decode.
+
 A group's payload is split over the three macros of its thread, one row per
 group:
 
@@ -135,7 +142,9 @@ group:
 Rows are written whole, so the wrapper ties the write mask to ones. The slot
 valid bits give the group size at retire, because empty slots are marked done
 at dispatch and the done bits alone cannot tell a one-micro-op group from a
-full one.
+full one. The size decode assumes the four legal patterns (4'b0001, 4'b0011,
+4'b0111 and 4'b1111). Any other pattern gives a size that does not match the
+live slots, which is why rename must never send one.
 
 
 Pipeline
@@ -285,6 +294,14 @@ while the payload buffer entry of the head gives flush_pc. A fault recorded
 after the window was loaded cannot change the flush. It could only be older
 through a repeated completion against the rules for execution.
 
+A repeated faulting completion of a micro-op that is already done, accepted on
+the edge at which the full grant of its group is made, is also against those
+rules. The compare takes it as the oldest fault, because the head has not yet
+moved past the group, and drops it one edge later, since a held fault in the
+group of the last full grant is discarded. The younger fault that the thread
+held before is overwritten on the first edge and is lost with it, so its group
+can later retire whole.
+
 At each C4 edge the flush registers are loaded for the lowest-numbered pending
 thread, together with whatever retire was granted at C3. The same edge empties
 the thread: valid flops, head, tail, held fault, pending bit and payload buffer
@@ -335,7 +352,10 @@ SYNC_BUSY is the OR of the request flag, the data phase of a write to
 THREAD_ENABLE or PRIORITY, and a send in flight. The data-phase term is needed
 because a STATUS read right behind the write samples SYNC_BUSY on the edge that
 ends the write, before the request flag or the request toggle has changed. It
-reads 1 while the handshake is in reset.
+reads 1 while the handshake is in reset. The fabric half enters reset through
+rob_reset_sync, so for up to about three fabric_clk cycles after core_rst_n is
+asserted SYNC_BUSY can still read 0 while the core copy has already gone to its
+reset values.
 
 The holding-register data into the core copy is the one data path that crosses
 the clocks. It is constrained to one core_clk period by a maximum delay,
@@ -411,8 +431,9 @@ The block has full scan with 16 chains on core_clk and one on fabric_clk. No
 chain mixes clocks, so no lockup latches are needed. Flops are synthesized as
 DFFHQN and swapped to SDFH, whose QN output inverts the chain. Chains are
 stitched by location after global placement, and scan_out is tied low in the
-RTL until then. With about 6,000 core flops a chain is about 380 flops, or
-3.8 us of shift at 100 MHz.
+RTL until then. The netlist at 61 groups has 5,865 flops, so the core chains
+hold 363 or 364 flops (3.64 us of shift at 100 MHz) and the fabric chain 43
+(run first-placement).
 
 In shift mode (test_mode 1, scan_enable 1) both clocks run at 10 ns. scan_in has
 a 4.0 ns input delay and scan_out a 4.0 ns output delay, which leaves 6 ns for
@@ -457,7 +478,30 @@ starting utilization. Macros count in the utilization.
 
 The nominal core is about 172 x 107 um. The outline is fixed at RTL freeze from
 the measured scan-swapped area with taps, by the same arithmetic, and the
-check in CI then reads the placed utilization.
+check in CI then reads the placed utilization. At 61 groups (run
+first-placement, recorded in *First placement at 1176 ps*) the measured figures
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Measured
+   * - Cells after synthesis, macros aside
+     - 48,146 cells, 5,650 um2
+   * - Cell area after the scan swap
+     - 6,135 um2
+   * - Taps and endcaps (3,343 cells)
+     - 97 um2
+   * - Core (width x height)
+     - 166.698 x 104.220 um
+   * - Die
+     - 171.018 x 108.540 um
+   * - Starting utilization, cells, taps and macros
+     - 52.27%
+   * - Cells after placement, taps and macros aside
+     - 48,019
 
 ::
 
@@ -491,9 +535,10 @@ check in CI then reads the placed utilization.
 - The status array fills the west centre from edge to edge in height. Each
   completion port's predecoded group lines run east through it.
 - Pins follow our own order. West inputs are grouped by port and east outputs
-  by retire slot in slot order. The 316 west pins at four M4 tracks
-  (0.192 um) take 61 um of the 107 um edge, and the 332 east pins take 64 um.
-  The 95 north pins sit above rob_ahb_regs in the west half.
+  by retire slot in slot order. The 316 west and 332 east pins are spread
+  evenly from 2 um below the top of the core, on a whole number of 0.048 um
+  steps. That gives six M4 tracks (0.288 um), so they take 91 um and 96 um of
+  the 104 um edge. The 95 north pins sit above rob_ahb_regs in the west half.
 
 
 Power
@@ -574,13 +619,46 @@ Cells and threshold voltages
 Sizing
 ======
 
-GROUPS_PER_THREAD sets the depth of each thread (48 to 64, default 64). Most of
-the area scales with it, through the done and valid flops and the status
-decoders. It is set after the first synthesis at 64, to the value whose cell
-count comes nearest to 48,000, and then stays fixed. The group fields on the
-ports stay 6 bits wide, and a completion naming a group at or above the
-parameter is dropped. The macros keep 64 rows, of which the first
-GROUPS_PER_THREAD are used.
+GROUPS_PER_THREAD sets the depth of each thread (48 to 64 allowed, default
+61). Most of the area scales with it, through the done and valid flops and the
+status decoders. We set it from placed cell counts at the 1176 ps period,
+because synthesis alone scatters by several hundred cells between neighbouring
+values. Placed counts leave out taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Groups
+     - Cells after synthesis
+     - Cells placed
+     - Run
+   * - 64
+     - 49,715
+     - 49,185
+     - place-64 (NUM_CORES 8)
+   * - 61
+     - 48,146
+     - 47,939
+     - trial-61 (NUM_CORES 4)
+   * - 60
+     - 49,031
+     - 48,909
+     - trial-60 (NUM_CORES 4)
+   * - 56
+     - 47,028
+     - not placed
+     - synthesis only
+
+The runs are recorded in *Group count from placed cells*. At 61 the placed
+count is nearest the planned 48,000, and the value then stays fixed. With the
+flow's own settings (NUM_CORES 8) the same RTL placed 48,019 cells, with 5,865
+flops and 54 clock gates, at WNS +38.4 ps and TNS 0 at SS with ideal clocks
+(run first-placement).
+
+The group fields on the ports stay 6 bits wide. The macros keep 64 rows, of
+which the first 61 are used. Groups 61 to 63 do not exist, and a completion
+naming one of them is dropped.
 
 
 Reference model

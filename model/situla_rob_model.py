@@ -5,6 +5,7 @@ THREADS = 4
 SLOTS = 4
 RETIRE_SLOTS = 8
 COMPLETE_PORTS = 8
+GROUPS_PER_THREAD = 61
 
 INPUT_PORTS = {
     "core_rst_n": 1,
@@ -128,7 +129,7 @@ def zero_outputs():
 
 
 class SitulaRobModel:
-    def __init__(self, groups_per_thread=64, payload_depth=4, check_protocol=True):
+    def __init__(self, groups_per_thread=GROUPS_PER_THREAD, payload_depth=4, check_protocol=True):
         if not 1 <= groups_per_thread <= 64:
             raise ValueError("groups_per_thread must fit the 6-bit group field")
         self.groups = groups_per_thread

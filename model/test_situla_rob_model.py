@@ -6,6 +6,7 @@ import pytest
 
 from situla_rob_model import (
     COMPLETE_PORTS,
+    GROUPS_PER_THREAD,
     PRIORITY,
     STATUS,
     THREAD_ENABLE,
@@ -31,7 +32,7 @@ class Entry:
 class Bench:
     """Rename, execution and a scoreboard around the model."""
 
-    def __init__(self, groups=64, depth=4, seed=1):
+    def __init__(self, groups=GROUPS_PER_THREAD, depth=4, seed=1):
         self.model = SitulaRobModel(groups, depth)
         self.groups = groups
         self.rng = random.Random(seed)
@@ -242,7 +243,7 @@ def test_completion_one_cycle_after_dispatch_is_recorded_and_retires_five_cycles
 
 def test_sustained_four_threads_four_uops_per_cycle_past_wrap():
     bench = Bench(seed=7)
-    cycles = 4 * 3 * 64 + 40
+    cycles = 4 * 3 * bench.groups + 40
     for cycle in range(cycles):
         thread = cycle % 4
         values, entry = bench.dispatch(thread, 4)
@@ -254,7 +255,7 @@ def test_sustained_four_threads_four_uops_per_cycle_past_wrap():
     for thread in range(4):
         assert len(bench.retire_cycles[thread]) == cycles // 4
         groups = [group for _, group in bench.retire_cycles[thread]]
-        assert groups == [i % 64 for i in range(cycles // 4)]
+        assert groups == [i % bench.groups for i in range(cycles // 4)]
 
 
 def test_one_thread_streaming_from_dispatch_retires_a_group_every_cycle():
@@ -366,19 +367,20 @@ def test_disabled_thread_keeps_groups_and_records_completions():
 
 def test_r1_no_stale_row_retires_after_a_full_lap():
     bench = Bench(seed=2)
-    for _ in range(64 + 10):
+    sent = bench.groups + 10
+    for _ in range(sent):
         values, entry = bench.dispatch(0, 4)
         bench.complete(0, entry, bench.cycle + 2)
         bench.run(values)
     bench.idle(100)
-    assert len(bench.retire_cycles[0]) == 74
-    assert sum(bench.retired_per_cycle) == 74 * 4
+    assert len(bench.retire_cycles[0]) == sent
+    assert sum(bench.retired_per_cycle) == sent * 4
     values, entry = bench.dispatch(0, 1)
     bench.complete(0, entry, bench.cycle + 2)
     bench.run(values)
     bench.idle(20)
-    assert bench.retire_cycles[0][-1][1] == 74 % 64
-    assert sum(bench.retired_per_cycle) == 74 * 4 + 1
+    assert bench.retire_cycles[0][-1][1] == sent % bench.groups
+    assert sum(bench.retired_per_cycle) == sent * 4 + 1
 
 
 def test_r2_no_macro_read_meets_a_write_and_payload_is_right():
@@ -499,7 +501,7 @@ def test_r6_stale_dispatches_around_a_flush_are_dropped():
     assert bench.retire_cycles[0] == [(entry.cycle + 7, 0)]
 
 
-@pytest.mark.parametrize("groups", [48, 64])
+@pytest.mark.parametrize("groups", [48, GROUPS_PER_THREAD, 64])
 def test_r7_stale_completions_on_and_after_the_flush_leave_no_fault(groups):
     bench = Bench(groups=groups)
     values, entry = bench.dispatch(2, 4)
@@ -534,6 +536,29 @@ def test_r7_stale_completions_on_and_after_the_flush_leave_no_fault(groups):
     bench.idle(12)
     assert bench.retire_cycles[2] == [(last + 5, 0), (last + 6, 1), (last + 7, 2)]
     assert len(bench.flushes) == 1
+
+
+def test_completion_naming_a_group_past_the_partition_is_dropped():
+    # With the thread full, every group number passes the head and tail range test, so only the group count
+    # keeps rows 61 to 63 of the 64-row field out of the status and the fault compare.
+    bench = Bench(seed=5)
+    assert bench.groups == 61
+    entries = []
+    for _ in range(bench.groups):
+        values, entry = bench.dispatch(1, 4)
+        entries.append(entry)
+        bench.run(values)
+    assert bench.model.held[1] == bench.groups
+    bench.idle(2)
+    bench.run(extra=[(1, group, slot, 0, 1, 9) for group in (61, 62, 63) for slot in (0, 3)])
+    bench.idle(8)
+    assert sum(bench.retired_per_cycle) == 0 and not bench.flushes
+    assert bench.model.fault[1] is None
+    for entry in entries:
+        bench.complete(1, entry, bench.cycle)
+    bench.idle(80)
+    assert [group for _, group in bench.retire_cycles[1]] == list(range(bench.groups))
+    assert not bench.flushes
 
 
 # MEETING REQUESTS
@@ -690,7 +715,7 @@ def test_core_reset_clears_outputs_and_accepts_dispatch_in_first_cycle():
 
 @pytest.mark.parametrize("seed", range(6))
 def test_random_traffic_with_faults_and_configuration_changes(seed):
-    bench = Bench(groups=48 if seed % 2 else 64, seed=seed)
+    bench = Bench(groups=(48, GROUPS_PER_THREAD, 64)[seed % 3], seed=seed)
     rng = random.Random(100 + seed)
     for _ in range(1500):
         if rng.random() < 0.02:

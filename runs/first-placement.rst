@@ -110,11 +110,11 @@ Checks
   rounds the row down onto that grid itself, and check-floorplan holds every
   macro inside the core as well.
 - check-floorplan-bad and check-no-slvt-bad: both checks reject their bad cases.
-- Early sign-off: lock, placement, constrained and exceptions pass; sdc fails
-  because the sign-off configuration gives no budget, driver or load for the
-  scan ports, the resets, the shift mode and the port drivers. With those
-  entries added in a trial copy of the configuration, the early run gave
-  SIGNOFF PARTIAL with every check passing.
+- Early sign-off: the first try failed sdc because the sign-off configuration
+  gave no budget, driver or load for the scan ports, the resets, the shift mode
+  and the port drivers. With those entries in signoff/situla_rob.toml the early
+  run gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and
+  sdc (21 of 21 items) passing.
 
 Not checked yet: the clock tree, hold, routing, the power grid's drop and DRC.
 The placement figure (runs/first-placement.png) shows macros in dark blue, flops

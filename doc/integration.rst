@@ -1,0 +1,211 @@
+============================
+situla-rob integration notes
+============================
+
+situla-rob is hardened as one flat block, and every core of the processor
+contains one. Rename and the execution clusters sit against its west edge, the
+architectural map, the free list and the front end lie to the east, and the AHB
+fabric reaches it from the north. The figures below come from run
+first-placement (61 groups a thread, placed at 1176 ps with ideal clocks), which
+is recorded in *First placement at 1176 ps*. The clock tree, routing and the
+views for integration have not been built yet.
+
+
+Outline and pins
+================
+
+The die is 171.018 x 108.540 um with the core inset by 2.16 um on every side
+(166.698 x 104.220 um), a 1.6:1 rectangle with its long axis west to east. It
+is derived from the netlist in *situla-rob specification*, section Floorplan,
+and is fixed at RTL freeze.
+
+Every signal pin is placed by our own floorplan script in the order of the
+data flow. Within a port the bits run from bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 8 22 54
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+     - Order
+   * - West
+     - M4
+     - 316
+     - 0.288 um pitch, north to south, from y = 104.364 to 13.644 um
+     - dispatch_valid, dispatch_thread, dispatch_epoch, dispatch_uop_valid,
+       dispatch_dest_valid, dispatch_arch_dest, dispatch_new_tag,
+       dispatch_old_tag, dispatch_branch, dispatch_store, dispatch_pc. Then
+       completion ports 0 to 7, each as complete_valid, complete_thread,
+       complete_group, complete_slot, complete_epoch, complete_exception,
+       complete_cause.
+   * - East
+     - M4
+     - 332
+     - 0.288 um pitch, north to south, from y = 104.364 to 9.036 um
+     - Retire slots 0 to 7, each as retire_valid, retire_thread,
+       retire_dest_valid, retire_arch_dest, retire_new_tag, retire_branch,
+       retire_store. Then retire_group_done, free slots 0 to 7 (free_valid,
+       free_tag), and flush_valid, flush_thread, flush_group, flush_slot,
+       flush_cause, flush_pc.
+   * - North
+     - M5
+     - 95
+     - 0.384 um pitch, west to east, from x = 6.156 to 42.252 um
+     - fabric_clk, fabric_rst_n, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite,
+       ahb_hsize, ahb_hburst, ahb_hprot, ahb_hwdata, ahb_hready, ahb_hrdata,
+       ahb_hreadyout, ahb_hresp.
+   * - South
+     - M5
+     - 38
+     - 0.384 um pitch, west to east, from x = 78.396 to 92.604 um
+     - scan_in[0] to [16], test_mode, scan_enable, core_clk, core_rst_n,
+       scan_out[0] to [16].
+
+Signals use M1 to M7. VDD and VSS are brought out as M9 straps, 1.6 um wide
+at 10.8 um pitch for each supply, across the whole outline.
+
+
+Clocks and resets
+=================
+
+core_clk runs at 1176 ps and fabric_clk at 2500 ps. The two are asynchronous,
+and the chip needs no phase relation between them. Only the configuration
+handshake crosses. Its request and acknowledge pass two-flop synchronizers,
+and the data from its holding register is held to one core_clk period by a
+maximum delay. In shift mode both clocks run at 10 ns from separate sources.
+The block will have its own clock tree, with the macros on an early branch,
+which is not built yet.
+
+Both resets are active low and synchronous. Each must be asserted and released
+on an edge of its own clock by a synchronizer outside the block, because the
+block uses them directly as synchronous resets and times them as port inputs.
+Either domain can be reset alone while the other runs. With both clocks
+running the minimum lengths are:
+
+- core_rst_n, 16 core_clk cycles,
+- fabric_rst_n, 8 fabric_clk cycles.
+
+What each reset clears and when the ports accept transfers again is given in
+*situla-rob interface*, section Resets. In scan test (test_mode 1) the internal
+reset synchronizers of the handshake pass the raw reset.
+
+
+Port budgets
+============
+
+Budgets are counted from the mean arrival of the clock at the block's own
+registers. The chip must balance that arrival with its neighbours', or move the
+difference into the budgets. Every output is driven straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 15 15 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Mode
+   * - dispatch_*, complete_*, core_rst_n
+     - core_clk
+     - 530 ps
+     -
+     - both
+   * - retire_*, free_*, flush_*
+     - core_clk
+     -
+     - 590 ps
+     - both
+   * - ahb_*, fabric_rst_n
+     - fabric_clk
+     - 1000 ps
+     - 1000 ps
+     - both
+   * - scan_in[15:0], scan_out[15:0]
+     - core_clk
+     - 530 ps
+     - 590 ps
+     - functional
+   * - scan_in[16], scan_out[16]
+     - fabric_clk
+     - 1000 ps
+     - 1000 ps
+     - functional
+   * - scan_in, scan_out
+     - own chain's clock
+     - 4.0 ns
+     - 4.0 ns
+     - shift
+
+The minimum input and output delays are 0. We assume every input is driven by
+a BUFx2_ASAP7_75t_R, each clock by a BUFx4_ASAP7_75t_R, and a load of 3 fF on
+every output. A driver that is weaker, or a longer wire, comes out of the
+budgets above.
+
+
+Scan
+====
+
+The block has 17 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 15
+are on core_clk and hold 363 or 364 flops each, and chain 16 is on fabric_clk
+with 43 flops. No chain mixes the clocks. The flops are SDFH cells, whose only
+output is the inverting QN, so the data inverts at every flop of a chain. The
+chains are stitched by location after placement, which fixes their order only
+then, so pattern generation must take the order from the placed netlist.
+scan_enable and test_mode are held constant within a mode and are 0 in
+functional mode.
+
+
+Power
+=====
+
+The block has one supply pair. The chip grid connects to its M9 straps, which
+reach the M5 and M6 straps and the M1 and M2 rails through M8 and via stacks.
+The static IR-drop limit of 3% per rail (21 mV of 0.7 V) is taken entirely
+inside the block, from the M9 straps down, so any drop in the chip grid above
+comes on top of it. The analysis assumes 2.5 mW for each of the
+twelve macros (30 mW in all) and standard-cell power from the activity of the
+sustained workload. Neither the power nor the drop has been computed yet.
+
+
+Rename and execution
+====================
+
+The block checks none of the rules that rename and the execution clusters must
+keep. They are listed in *situla-rob interface*, section Rules for rename and
+execution, and include the legal dispatch_uop_valid patterns, the free-group
+count that rename keeps from retire_group_done, the epoch flip on each flush
+and the earliest completion two cycles after dispatch. GROUPS_PER_THREAD is 61,
+so rename must wrap its tails after group 60.
+
+
+Hand-off views
+==============
+
+None of the views is built yet, because routing is not done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Routed layout with the macros merged.
+   * - LEF
+     - Abstract with the outline, pins and M9 supply straps.
+   * - Liberty
+     - Timing model of the ports at the slow and fast corners.
+   * - Netlist
+     - Verilog netlist after routing, with the stitched scan chains.
+   * - SPEF
+     - Extracted parasitics of the routed block.
+   * - SDC
+     - Block constraints for the functional and shift modes, which exist
+       today and are the source of the budgets above.
+
+All timing figures that involve the macros rest on their typical-only model
+and are estimates.
