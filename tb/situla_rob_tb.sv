@@ -1234,6 +1234,99 @@ module situla_rob_tb;
     drain();
   endtask
 
+  // Completions with the current epoch that name groups 61 to 63, which do not
+  // exist. Every port carries each of them for every thread, with and without
+  // an exception, first with the threads empty and then with groups held. The
+  // held groups stay incomplete meanwhile, so a done bit set by mistake would
+  // retire one early. Their youngest group then faults. Where the window wraps
+  // past group 60 that group lies below the head, and a fault recorded for
+  // group 61 to 63 would count as older and hide the real one.
+  task automatic completions_past_partition();
+    int   tail_target [5][THREADS];
+    int   held [5];
+    int   first [THREADS];
+    int   young [THREADS];
+    int   fault_slot [THREADS];
+    int   fault_port [THREADS];
+    logic fault_first [THREADS];
+    int   flushes_before [THREADS];
+    int   done_before [THREADS];
+    int   choice;
+    int   t;
+    int   g;
+
+    tail_target = '{'{59, 60, 0, 1}, '{57, 58, 59, 60}, '{0, 10, 30, 56}, '{0, 20, 40, 60}, '{60, 59, 58, 60}};
+    held = '{0, 5, 5, GROUPS, 2};
+    traffic = TRAFFIC_NONE;
+    fault_rate = 0;
+    delay_low = 2;
+    delay_high = 5;
+
+    for (int round = 0; round < 5; round++) begin
+      // Tails apart by thread
+      for (t = 0; t < THREADS; t++)
+        while (rename_tail[t] != tail_target[round][t]) send(t, 1, COMPLETE_AUTO);
+      drain(200);
+
+      // Groups held
+      for (t = 0; t < THREADS; t++) first[t] = rename_tail[t];
+      for (int k = 0; k < held[round]; k++)
+        for (t = 0; t < THREADS; t++) send(t, 4);
+
+      // Real fault before or after the others on its port
+      for (t = 0; t < THREADS; t++) begin
+        young[t] = (first[t] + held[round] - 1) % GROUPS;
+        fault_slot[t] = (t + round) % 4;
+        fault_port[t] = (2 * t + round) % 8;
+        fault_first[t] = (t + round) % 2 == 0;
+        flushes_before[t] = flush_total[t];
+        if (held[round] > 0 && fault_first[t])
+          complete(t, young[t], fault_slot[t], 2, 1, 5'(random_word()), fault_port[t]);
+      end
+
+      // Groups 61 to 63 on every port
+      for (int k = 0; k < 24; k++) begin
+        for (int port = 0; port < 8; port++) begin
+          choice = (k + 3 * port) % 24;
+          t = choice / 6;
+          g = GROUPS + choice % 6 / 2;
+          complete(t, g, (k + port) % 4, 2, choice % 2 == 1, 5'(random_word()), port);
+        end
+      end
+
+      for (t = 0; t < THREADS; t++)
+        if (held[round] > 0 && !fault_first[t])
+          complete(t, young[t], fault_slot[t], 2, 1, 5'(random_word()), fault_port[t]);
+      while (completions.size() != 0) step();
+      step(4);
+      if (held[round] == 0) continue;
+
+      // Release the held groups
+      for (t = 0; t < THREADS; t++) begin
+        for (int k = 0; k < held[round] - 1; k++) complete_whole_group(t, first[t] + k, 0);
+        for (int s = 0; s < fault_slot[t]; s++) complete(t, young[t], s, 0);
+      end
+      drain();
+      for (t = 0; t < THREADS; t++) begin
+        if (flush_total[t] != flushes_before[t] + 1 || last_flush_group[t] != young[t] ||
+            last_flush_slot[t] != fault_slot[t])
+          report($sformatf("thread %0d: the fault in group %0d slot %0d was not flushed", t, young[t],
+                           fault_slot[t]));
+      end
+    end
+
+    // A lap of every thread with faults
+    traffic_threads = 4'hf;
+    full_groups = 0;
+    fault_rate = 20;
+    for (t = 0; t < THREADS; t++) done_before[t] = group_done_count[t];
+    traffic = TRAFFIC_ROTATE;
+    for (t = 0; t < THREADS; t++)
+      while (group_done_count[t] < done_before[t] + GROUPS + 2) step();
+    fault_rate = 0;
+    drain();
+  endtask
+
   task automatic test_flush_epoch();
     int   g;
     int   young;
@@ -1308,6 +1401,7 @@ module situla_rob_tb;
     end
 
     faults_outside_window();
+    completions_past_partition();
 
     // A completion presented with the dispatch of its group is dropped
     for (int t = 0; t < THREADS; t++) begin
