@@ -20,8 +20,10 @@ test: model-test function-full
 
 # FLOW
 include flow/flow.mk
+include flow/checks.mk
 
-ci: test place check-place check-floorplan check-floorplan-bad check-no-slvt-bad early
+ci: test xcheck xcheck-bad place check-place check-floorplan check-floorplan-bad check-no-slvt-bad \
+	cell-report cell-report-bad scan-sim scan-sim-bad early
 
 clean:
 	rm -rf build/flow build/signoff
