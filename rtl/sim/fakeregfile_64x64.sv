@@ -35,9 +35,16 @@ module fakeregfile_64x64 (
   end
 
   // ROW CONFLICT
-  // Enables that are still unknown before reset are not reported.
+  // The check is armed by the first idle edge, which the reset of the channel registers gives. Before it the
+  // enables hold whatever state the registers powered up in, which a random start makes conflict.
+  logic armed = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in === 1'b1 && wen_in === 1'b1) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      armed <= 1'b1;
+    end
+
+    if (armed && ren_in === 1'b1 && wen_in === 1'b1) begin
       assert (raddr_in != waddr_in)
       else $error("fakeregfile_64x64 %m: read and write of row %0d on one edge", raddr_in);
     end
