@@ -127,7 +127,8 @@ Model tests are the pytest cases of the Python reference model.
      - medium
      - Each domain's reset is ORed into every gate enable of that domain.
      - Bench resets, both resets from a random state with the traffic
-       stopped. The four-state reset simulation is not written yet.
+       stopped. make xcheck (Icarus, unknown inputs, both resets at their
+       minimum lengths) finds no unknown output bit after reset.
    * - R11
      - With SDFH clock-to-QN of about 130 ps, 35 ps setup and derate on
        unshared clock, logic gets about 900 ps (20 gates), not 25 to 30
