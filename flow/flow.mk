@@ -18,6 +18,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(if $(FLOW_RTL),VERILOG_FILES='$(abspath $(FLOW_RTL))')
 
+# Stages after placement read their own settings, which include the ones above.
+ORFS_LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS))
+ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
+
 RTL_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(filter-out rtl/sim/%,$(shell find rtl -name '*.sv' 2>/dev/null))))
 
 # STAGE KEYS
@@ -45,6 +49,19 @@ $(FLOW_KEYS)/floorplan.key: flow-force $(FLOW_KEYS)/synth.key
 
 $(FLOW_KEYS)/place.key: flow-force $(FLOW_KEYS)/floorplan.key
 	$(call write_key,$(FLOW_KEYS)/floorplan.key flow/scan_stitch.tcl flow/connect_supplies.tcl)
+
+$(FLOW_KEYS)/cts.key: flow-force $(FLOW_KEYS)/place.key
+	$(call write_key,$(FLOW_KEYS)/place.key flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
+		constraints/situla_rob_flow.sdc constraints/situla_rob_func.sdc)
+
+$(FLOW_KEYS)/grt.key: flow-force $(FLOW_KEYS)/cts.key
+	$(call write_key,$(FLOW_KEYS)/cts.key flow/route.mk)
+
+$(FLOW_KEYS)/route.key: flow-force $(FLOW_KEYS)/grt.key
+	$(call write_key,$(FLOW_KEYS)/grt.key)
+
+$(FLOW_KEYS)/final.key: flow-force $(FLOW_KEYS)/route.key
+	$(call write_key,$(FLOW_KEYS)/route.key flow/final_layers.tcl)
 
 # LIBRARIES
 $(FLOW_WORK)/libraries/libraries.mk: $(FLOW_KEYS)/libraries.key
@@ -75,6 +92,32 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+# CLOCK TREE
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.odb
+	$(ORFS_LAYOUT) do-cts
+
+# ROUTING
+.PHONY: grt route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS_ROUTE) do-grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+.PHONY: final
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-finish do-gds
+
 # CHECKS
 .PHONY: check-place check-floorplan check-floorplan-bad check-no-slvt-bad early
 check-place: $(FLOW_RESULTS)/3_place.odb
@@ -102,6 +145,53 @@ check-no-slvt-bad:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/situla_rob.toml --early $(FLOW_RESULTS)/3_place.odb
 
+# CLOCK REPORT
+# Skew, insertion delay and slew at every pin of the clock trees, for each mode and
+# corner, from the database of CLOCK_STAGE (with its SPEF where the flow wrote one).
+CLOCK_STAGE ?= 6_final
+CLOCK_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
+
+define clock_session
+	CLOCK_LIBS="$$($(CLOCK_LIB_LIST))" CLOCK_ODB=$(FLOW_RESULTS)/$(2).odb CLOCK_SDC="$(3)" \
+		CLOCK_SPEF=$(wildcard $(FLOW_RESULTS)/$(2).spef) CLOCK_MODE=$(1) CLOCK_CORNER=$$corner \
+		CLOCK_OUT=$(FLOW_WORK)/reports/clock/$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/clock_report.tcl \
+		> $(FLOW_WORK)/reports/clock/$(4).log 2>&1
+endef
+
+.PHONY: clock-report clock-report-bad
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_WORK)/reports/clock
+	@status=0; for corner in slow fast; do \
+		$(call clock_session,func,$(CLOCK_STAGE),constraints/situla_rob_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt) || status=1; \
+		$(call clock_session,shift,$(CLOCK_STAGE),constraints/situla_rob_shift.sdc,$(CLOCK_STAGE)_shift_$$corner.txt) || status=1; \
+	done; cat $(FLOW_WORK)/reports/clock/$(CLOCK_STAGE)_*.txt; exit $$status
+
+# Passes only when the report reads a clock slew limit that the tree breaks and fails.
+clock-report-bad: $(FLOW_RESULTS)/4_cts.odb
+	@mkdir -p $(FLOW_WORK)/reports/clock
+	@corner=slow; if $(call clock_session,func,4_cts,tests/cases/clock_slew_limit.sdc,bad_limit.txt); then \
+		cat $(FLOW_WORK)/reports/clock/bad_limit.txt; echo "clock_report.tcl accepted tests/cases/clock_slew_limit.sdc"; exit 1; fi
+	@cat $(FLOW_WORK)/reports/clock/bad_limit.txt
+	@grep -q '^  FAIL slew' $(FLOW_WORK)/reports/clock/bad_limit.txt
+
+# STAGE TIMING
+# Setup, hold, area and cells of a stage's database at each corner, one session a
+# corner. STAGE_PARASITICS is placement, global, or the SPEF that the flow wrote.
+STAGE ?= 4_cts
+STAGE_PARASITICS ?= placement
+
+.PHONY: stage-timing
+stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
+	@mkdir -p $(FLOW_WORK)/reports/stages
+	@for corner in slow fast; do \
+		STAGE_LIBS="$$($(CLOCK_LIB_LIST))" STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(FLOW_RESULTS)/$(STAGE).sdc \
+		STAGE_PARASITICS=$(STAGE_PARASITICS) STAGE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/stage_timing.tcl \
+		> $(FLOW_WORK)/reports/stages/$(STAGE)_$$corner.txt 2>&1 || exit 1; \
+		grep -E '^(stage|worst slack|tns|Design area|cells)' $(FLOW_WORK)/reports/stages/$(STAGE)_$$corner.txt; \
+	done
+
 # REPORTS
 .PHONY: place-report
 place-report: $(FLOW_RESULTS)/3_place.odb
@@ -112,3 +202,9 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/place_boxes.txt \
 		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/reports/place_boxes.txt $(FLOW_WORK)/reports/place.png
+
+.PHONY: routed-picture
+routed-picture: $(FLOW_RESULTS)/6_final.gds
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/routed_boxes.txt \
+		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_picture.py --width 800 $(FLOW_WORK)/reports/routed_boxes.txt $(FLOW_WORK)/reports/routed.png

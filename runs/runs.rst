@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. The place-64 and trial rows ran
+at other group counts or on scratch copies with stock settings. The other rows
+are the current RTL and flow at NUM_CORES=8. Setup is at SS (0.63 V, 100 C) and hold at the corner that reads worst, both with 5% derate on
+cells and nets and 10% on the macros. Figures before detailed routing rest on the
+flow's parasitic estimates. The macro has only a typical view, so every figure
+that passes through a macro is an estimate.
+
+=================  ======  =============  ==========  ===================  ========  =========  ==================
+run                stage   setup WNS      setup TNS   hold WNS             overflow  DRC        cell area (total)
+=================  ======  =============  ==========  ===================  ========  =========  ==================
+place-64           place   +61.2          0           (ideal clocks)       n/a       n/a        18,778 um2 die
+trial-60           place   +75.1          0           (ideal clocks)       n/a       n/a        18,586 um2 die
+trial-61           place   +92.9          0           (ideal clocks)       n/a       n/a        18,562 um2 die
+first-placement    place   +38.4          0           (ideal clocks)       n/a       n/a        9,081 um2
+trial-stock-cts    cts     failed         n/a         -554 (RSZ-0060)      n/a       n/a        n/a
+clock-tree         cts     -48.1          -48.1       +9.2 SS, +9.9 FF     n/a       n/a        9,592 um2
+global-route       grt     -54.6          -1,821.7    -61.1 FF             0         n/a        9,665 um2
+routed             route   not reached    n/a         n/a                  n/a       7,157 (i2) n/a
+=================  ======  =============  ==========  ===================  ========  =========  ==================
+
+Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
+trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst. The routed
+row gives the router's violation count in its second iteration, when the run
+was stopped.
