@@ -19,19 +19,25 @@ Pin access and the start took about 3 minutes. The router's own lines::
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 7254.
     [INFO DRT-0195] Start 2nd optimization iteration.
-        Completing 30% with 7157 violations.
+    [INFO DRT-0199]   Number of violations = 6329.
+    [INFO DRT-0195] Start 3rd optimization iteration.
 
 ================  ==========  ============
 iteration         minutes     violations
 ================  ==========  ============
 0                 about 16    25,544
 1                 about 19    7,254
-2                 running     7,157 at 30%
+2                 about 16    6,329
 ================  ==========  ============
 
-The count falls as it should, but each full pass takes 16 to 19 minutes on 8
-threads, against about 10 expected from a flat block of this size. The run was
-stopped in its second iteration, so that the landing's checks get the machine.
+The count fell by 72% in the first pass but only by 13% in the second, and each
+full pass took 16 to 19 minutes on 8 threads (18 GB). The run was stopped at the
+start of the third iteration, 55 minutes in, because it was converging slowly
+and the landing's checks needed the machine. The router writes its marker report
+only every fifth iteration, so the kinds and places of the 6,329 markers were
+not seen. They are the first thing to read on the next run, together with the
+clock nets' double-spacing rule on M5 to M7 and the 6 um macro channels, which
+hold the macro write registers, their clock buffers and 419 hold buffers.
 
 Not run or not checked
 ----------------------

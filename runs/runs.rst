@@ -18,10 +18,10 @@ first-placement    place   +38.4          0           (ideal clocks)       n/a  
 trial-stock-cts    cts     failed         n/a         -554 (RSZ-0060)      n/a       n/a        n/a
 clock-tree         cts     -48.1          -48.1       +9.2 SS, +9.9 FF     n/a       n/a        9,592 um2
 global-route       grt     -54.6          -1,821.7    -61.1 FF             0         n/a        9,665 um2
-routed             route   not reached    n/a         n/a                  n/a       7,157 (i2) n/a
+routed             route   not reached    n/a         n/a                  n/a       6,329 (i2) n/a
 =================  ======  =============  ==========  ===================  ========  =========  ==================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst. The routed
-row gives the router's violation count in its second iteration, when the run
+row gives the router's violation count after its second iteration, when the run
 was stopped.
