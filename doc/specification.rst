@@ -594,6 +594,14 @@ derate on data and on unshared clock are assumed.
    * - Register to macro input
      - 1176 - 100 early clock - 130 - 35 - 50 macro setup = 861 ps, for a
        path that stays in the macro channel.
+   * - Register to clock-gate enable
+     - A gate's clock arrives one subtree ahead of its registers, about
+       150 ps before the register mean, and the ICG's setup is about 70 ps,
+       so about 900 - 150 - 35 = 715 ps of logic. The enables therefore
+       leave out decisions that need the status array: the stage and status
+       gates open on every valid dispatch, accepted or not, and a block's gate
+       opens for a completion of any epoch. The rows themselves still check
+       accept and epoch.
    * - AHB input to register
      - 2500 - 1000 - 35 - 35 = 1430 ps, about 1360 ps after derate.
    * - AHB register to output

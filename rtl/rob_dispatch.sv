@@ -29,6 +29,7 @@ module rob_dispatch
   output logic [THREADS-1:0]            partition_full,
 
   // status row write, on the edge after the input registers
+  output logic                          write_request,      // valid input, accepted or not
   output logic                          write_valid,
   output logic [1:0]                    write_thread,
   output logic [5:0]                    write_group,
@@ -112,6 +113,7 @@ module rob_dispatch
   assign tail_group = tail;
 
   // STATUS ROW
+  assign write_request = input_valid;
   assign write_valid = accept;
   assign write_thread = input_thread;
   assign write_group = input_tail;
@@ -128,9 +130,13 @@ module rob_dispatch
     end
   end
 
+  // The stage registers load on every valid input, accepted or not: every reader qualifies them with
+  // stage_valid, which is set only by an accept, and an accept implies a valid input on the same edge.
+  // Gating by input_valid keeps the partition-full look-up (a 256-way select through the tail) off the
+  // gate's enable, whose clock arrives early.
   rob_clock_gate stage_gate (
     .clk         (clk),
-    .enable      (accept | !rst_n),
+    .enable      (input_valid | !rst_n),
     .scan_enable (scan_enable),
     .gated_clk   (stage_clk)
   );

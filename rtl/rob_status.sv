@@ -27,6 +27,7 @@ module rob_status
   output logic [PORTS-1:0][4:0]              port_cause,
 
   // row write of a new group
+  input  logic                               write_request,
   input  logic                               write_valid,
   input  logic [1:0]                         write_thread,
   input  logic [5:0]                         write_group,
@@ -47,6 +48,7 @@ module rob_status
   localparam int LINES = THREADS * 8;
 
   logic [PORTS*LINES-1:0]         upper_line;         // per port, {thread, group[5:3]}
+  logic [PORTS*LINES-1:0]         block_line;         // upper_line without the epoch check
   logic [PORTS*32-1:0]            lower_line;         // per port, {group[2:0], slot}
   logic [LINES-1:0]               completion_block;
   logic [THREADS*64-1:0]          valid_flat;         // {thread, group}
@@ -75,9 +77,8 @@ module rob_status
   // hold. The epoch is compared per thread line, which avoids a thread multiplexer ahead of the decode.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar l = 0; l < LINES; l++) begin : g_upper
-      assign upper_line[p * LINES + l] = port_valid[p]
-                                       & (port_epoch[p] == thread_epoch[l / 8])
-                                       & ({port_thread[p], port_group[p][5:3]} == 5'(l));
+      assign block_line[p * LINES + l] = port_valid[p] & ({port_thread[p], port_group[p][5:3]} == 5'(l));
+      assign upper_line[p * LINES + l] = block_line[p * LINES + l] & (port_epoch[p] == thread_epoch[l / 8]);
     end
 
     for (genvar l = 0; l < 32; l++) begin : g_lower
@@ -85,10 +86,12 @@ module rob_status
     end
   end
 
+  // A completion of an old epoch also opens its block's clock gate. The rows ignore it, and the epoch
+  // compare stays off the gate's enable, whose clock arrives early.
   always_comb begin
     completion_block = '0;
     for (int p = 0; p < PORTS; p++) begin
-      completion_block = completion_block | upper_line[p * LINES +: LINES];
+      completion_block = completion_block | block_line[p * LINES +: LINES];
     end
   end
 
@@ -97,14 +100,18 @@ module rob_status
   // for a possible head retire in it, and for a flush or reset of its thread.
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+      logic block_address;
       logic block_write;
       logic block_enable;
       logic block_clk;
 
-      assign block_write = write_valid & ({write_thread, write_group[5:3]} == 5'(t * 8 + b));
+      // Every valid dispatch opens its block's gate, accepted or not, which keeps the accept decision
+      // (a look-up through the tail) off the enable of a gate whose clock arrives early.
+      assign block_address = {write_thread, write_group[5:3]} == 5'(t * 8 + b);
+      assign block_write = write_valid & block_address;
       assign block_enable = !rst_n
                           | flush_now[t]
-                          | block_write
+                          | (write_request & block_address)
                           | completion_block[t * 8 + b]
                           | (head_may_retire[t] & (head_group[t][5:3] == 3'(b)));
 

@@ -94,6 +94,7 @@ module situla_rob
   logic [THREADS-1:0][1:0][SLOTS-1:0] head_done;
 
   // Dispatch
+  logic                               write_request;
   logic                               write_valid;
   logic [1:0]                         write_thread;
   logic [5:0]                         write_group;
@@ -180,6 +181,7 @@ module situla_rob
     .group_valid         (group_valid),
     .tail_group          (tail_group),
     .partition_full      (partition_full),
+    .write_request       (write_request),
     .write_valid         (write_valid),
     .write_thread        (write_thread),
     .write_group         (write_group),
@@ -211,6 +213,7 @@ module situla_rob
     .port_group         (port_group),
     .port_slot          (port_slot),
     .port_cause         (port_cause),
+    .write_request      (write_request),
     .write_valid        (write_valid),
     .write_thread       (write_thread),
     .write_group        (write_group),
