@@ -15,6 +15,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # synchronized request loads it. One core period bounds the skew between them.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Each reset port also enters the other domain, at the first stage of a two-flop reset
+# synchronizer. Its arrival already holds the port's budget (1000 ps for fabric_rst_n,
+# 530 ps for core_rst_n, below), which lies outside the block, so the block's own
+# share of the bound is one core period from the port.
+set_max_delay 2176 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+set_max_delay 1706 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fabric_clk]
 # Hold has no meaning between asynchronous clocks; the bound above stays in force.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
