@@ -4,10 +4,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
 # MACRO CLOCK TAP
-# Each macro hangs on a buffer of its own, driven from a nearby net of the register
-# tree, so that it sees the clock at least 100 ps ahead of the register mean at SS and
-# 50 ps at FF. Their 50 ps hold time on about 940 inputs needs that. The port's own
-# net is left out, because its wire to the east macros gave 220 ps of slew.
+# Each macro hangs on a branch of its own from a net of the register tree, so that it
+# sees the clock at least 100 ps ahead of the register mean at SS and 50 ps at FF.
+# Their 50 ps hold time on about 940 inputs needs that.
 proc tree_nets {root} {
   set nets [list $root]
   set found {}
@@ -18,8 +17,12 @@ proc tree_nets {root} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend next [[$inst findITerm Y] getNet]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_* [$inst getName]]} continue
+        # The tree builder's dummy loads have no output net.
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
       }
     }
     set nets $next
@@ -48,23 +51,23 @@ set register_slow [clock_mean $register_pins max]
 set register_fast [clock_mean $register_pins min]
 puts [format "macro clocks: register mean %.1f ps at SS, %.1f ps at FF (early)" $register_slow $register_fast]
 
-set taps {}
-foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-  if {$arrival > $register_slow - 160} continue
-  lassign [$driver getAvgXY] found x y
-  lappend taps [list $net $arrival $x $y]
-}
-
-# Each macro gets a buffer for its two clock pins (50 fF).
-set groups {}
-foreach entry $::macro_clock_pins {
-  lassign $entry name pin
-  set iterm [[$block findInst $name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  dict lappend groups $name [list $iterm $x $y]
+# The port's own net is a tap too, with the branch driver beside the port, for the
+# macros that are farther from every early net than their lead allows.
+proc tree_taps {root} {
+  set taps {}
+  set arrivals [lmap iterm [$root getITerms] {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  }]
+  lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found x y
+  lappend taps [list $root [tcl::mathfunc::min {*}$arrivals] $x $y]
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net $arrival $x $y]
+  }
+  return $taps
 }
 
 proc nearest_tap {taps x y earliest latest} {
@@ -93,14 +96,25 @@ proc group_lead {group side mean} {
   return $lead
 }
 
+# Each macro gets a buffer beside its two clock pins (50 fF), driven by a second
+# buffer that sits at the tap. The tap net then carries one buffer input and no long
+# wire, so the choice of tap leaves the register tree's delays as they were.
+set groups {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  dict lappend groups $name [list $iterm $x $y]
+}
+
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set buffers {}
 set count 0
 dict for {key group} $groups {
   set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-  set name macro_clock_$count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $clock_buffer macro_clock_$count]
+  set net [odb::dbNet_create $block macro_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach entry $group {
@@ -108,57 +122,92 @@ dict for {key group} $groups {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend buffers [list $buffer $group $x $y [expr {$register_slow - 160}]]
+
+  set driver [odb::dbInst_create $block $clock_buffer macro_tap_$count]
+  set branch [odb::dbNet_create $block macro_tap_$count]
+  $branch setSigType CLOCK
+  [$driver findITerm Y] connect $branch
+  [$buffer findITerm A] connect $branch
+  lappend buffers [list $driver $group $x $y]
   incr count
 }
 
-# The branch delay is known only once a tap is chosen, so each buffer moves to an
-# earlier tap by its shortfall, at most four times. The fast corner's lead is
-# scaled to the slow one by the ratio of the register means.
-set scale [expr {$register_slow / $register_fast}]
-for {set round 0} {$round < 6} {incr round} {
+proc hang {driver tap} {
+  lassign $tap net arrival x y
+  set input [$driver findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+}
+
+# The branch (two buffers and the wire between them) takes about 110 ps at SS, so
+# the first tap is about 250 ps ahead of the register mean. Later rounds move a
+# branch by its shortfall against 120 ps at SS and 60 ps at FF, or back by its
+# excess where that is over 50 ps, since an early macro only moves the hold problem
+# onto its read data. The fast lead is scaled to the slow corner by the ratio of
+# the register means.
+set root [[$block findBTerm core_clk] getNet]
+set taps [tree_taps $root]
+set chosen {}
+foreach entry $buffers {
+  lassign $entry driver group x y
+  set tap [nearest_tap $taps $x $y [expr {$register_slow - 290}] [expr {$register_slow - 210}]]
+  if {$tap eq ""} {
+    set tap [nearest_tap $taps $x $y -1e9 [expr {$register_slow - 210}]]
+  }
+  hang $driver $tap
+  dict set chosen $driver $tap
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 1} {$round <= 6} {incr round} {
+  set register_slow [clock_mean $register_pins max]
+  set register_fast [clock_mean $register_pins min]
+  set scale [expr {$register_slow / $register_fast}]
+  set taps [tree_taps $root]
   set moved 0
-  set next {}
   foreach entry $buffers {
-    lassign $entry buffer group x y latest
-    if {$round > 0} {
-      set shortfall [expr {max(100 - [group_lead $group max $register_slow], \
-        $scale * (50 - [group_lead $group min $register_fast]))}]
-      if {$shortfall > 0 && $round < 5} {
-        set latest [expr {[lindex [dict get $chosen $buffer] 1] - $shortfall - 5}]
-      } else {
-        lappend next $entry
-        continue
-      }
+    lassign $entry driver group x y
+    set need [expr {max(120 - [group_lead $group max $register_slow], \
+      $scale * (60 - [group_lead $group min $register_fast]))}]
+    if {$need <= 0 && $need >= -50} continue
+    set current [lindex [dict get $chosen $driver] 0]
+    set arrival [get_property [get_pins [[[$current getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set target [expr {$arrival - $need - 15}]
+    set tap [nearest_tap $taps $x $y [expr {$target - 25}] [expr {$target + 10}]]
+    if {$tap eq "" && $need > 0} {
+      set tap [nearest_tap $taps $x $y -1e9 [expr {$arrival - 10}]]
     }
-    set tap [nearest_tap $taps $x $y [expr {$latest - 80}] $latest]
-    if {$tap eq ""} {
-      set tap [nearest_tap $taps $x $y -1e9 $latest]
-    }
-    if {$tap eq ""} {
-      lappend next $entry
-      continue
-    }
-    dict set chosen $buffer $tap
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $tap 0]
-    lappend next [list $buffer $group $x $y $latest]
+    if {$tap eq "" || [lindex $tap 0] eq $current} continue
+    hang $driver $tap
+    dict set chosen $driver $tap
     incr moved
   }
-  set buffers $next
-  if {$round == 0} {
-    detailed_placement
-  }
-  estimate_parasitics -placement
+  puts [format "macro clocks: round %d, register mean %.1f ps at SS, %.1f ps at FF, %d branches moved" \
+    $round $register_slow $register_fast $moved]
   if {$moved == 0} break
+  detailed_placement
+  estimate_parasitics -placement
 }
+
+set register_slow [clock_mean $register_pins max]
+set register_fast [clock_mean $register_pins min]
+set short 0
 foreach entry $buffers {
-  lassign $entry buffer group
-  lassign [dict get $chosen $buffer] net arrival
-  puts [format "macro clocks: %s drives %d pins from %s (%.1f ps), %.1f ps ahead at SS, %.1f at FF" \
-    [$buffer getName] [llength $group] [$net getName] $arrival \
-    [group_lead $group max $register_slow] [group_lead $group min $register_fast]]
+  lassign $entry driver group
+  set net [lindex [dict get $chosen $driver] 0]
+  set lead_fast [group_lead $group min $register_fast]
+  if {$lead_fast < 50} {
+    incr short
+  }
+  puts [format "macro clocks: %s drives %d pins from %s, %.1f ps ahead at SS, %.1f at FF" \
+    [$driver getName] [llength $group] [$net getName] [group_lead $group max $register_slow] $lead_fast]
 }
+puts "macro clocks: $short macros less than 50 ps ahead at FF"
 
 # TIMING REPAIR
 repair_timing_helper

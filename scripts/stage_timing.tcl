@@ -10,6 +10,7 @@ if {[file exists $::env(STAGE_PARASITICS)]} {
 } elseif {$::env(STAGE_PARASITICS) eq "global"} {
   # The database keeps no global routes, so they are made again as the flow made them.
   set_global_routing_layer_adjustment M2-M7 0.25
+  source [file join [file dirname [info script]] .. flow grt_layers.tcl]
   set_routing_layers -signal M2-M7 -clock M5-M7
   global_route
   estimate_parasitics -global_routing
