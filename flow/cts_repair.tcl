@@ -114,7 +114,7 @@ dict for {key group} $groups {
   set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
   set buffer [odb::dbInst_create $block $clock_buffer macro_clock_$count]
-  set net [odb::dbNet_create $block macro_clock_$count]
+  set net [odb::dbNet_create $block macro_clock_net_$count]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach entry $group {
@@ -124,7 +124,7 @@ dict for {key group} $groups {
   $buffer setPlacementStatus PLACED
 
   set driver [odb::dbInst_create $block $clock_buffer macro_tap_$count]
-  set branch [odb::dbNet_create $block macro_tap_$count]
+  set branch [odb::dbNet_create $block macro_tap_net_$count]
   $branch setSigType CLOCK
   [$driver findITerm Y] connect $branch
   [$buffer findITerm A] connect $branch

@@ -49,6 +49,37 @@ while {[llength [set loads [net_loads $scan_enable]]] > 8} {
   set cell BUFx8_ASAP7_75t_R
 }
 
+# The port drives one buffer beside it, since its own driver cannot reach the last
+# eight buffers across the die (508 ps of slew at SS).
+set port [[ord::get_db_block] findBTerm scan_enable]
+lassign [$port getFirstPinLocation] found x y
+insert_buffer -net $scan_enable -buffer_cell BUFx8_ASAP7_75t_R \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  -buffer_name scan_enable_$level -net_name scan_enable_$level
+puts "scan enable tree: level $level, 1 buffer at the port"
+
+# SCAN PORT BUFFERS
+# The flow buffered the ports before the chains were stitched, so a chain's own
+# ports meet its first or last flop directly.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$label -net_name port_buffer_$label
+  puts "scan ports: buffer on $name"
+}
+
 # MACRO CLOCKS
 # The tree builder would give the macros a tree of their own, balanced to the
 # registers. Their clock pins are taken off core_clk here and hung on an early tap
