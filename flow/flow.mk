@@ -55,7 +55,7 @@ $(FLOW_KEYS)/cts.key: flow-force $(FLOW_KEYS)/place.key
 		constraints/situla_rob_flow.sdc constraints/situla_rob_func.sdc)
 
 $(FLOW_KEYS)/grt.key: flow-force $(FLOW_KEYS)/cts.key
-	$(call write_key,$(FLOW_KEYS)/cts.key flow/route.mk)
+	$(call write_key,$(FLOW_KEYS)/cts.key flow/route.mk flow/grt_layers.tcl flow/grt_repair.tcl)
 
 $(FLOW_KEYS)/route.key: flow-force $(FLOW_KEYS)/grt.key
 	$(call write_key,$(FLOW_KEYS)/grt.key)
@@ -108,8 +108,12 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+# The router writes its markers after every iteration, so a slow run can be read
+# while it runs.
+ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) DETAILED_ROUTE_ARGS='$(ROUTE_ARGS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
 .PHONY: final
@@ -117,6 +121,35 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) do-finish do-gds
+
+# ECO
+# Setup and hold repair on the routed database, with the final extraction, then
+# routing of the changed nets, fill, and the final report and GDS of variant eco.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+
+$(FLOW_KEYS)/eco.key: flow-force $(FLOW_KEYS)/final.key
+	$(call write_key,$(FLOW_KEYS)/final.key flow/eco.tcl constraints/situla_rob_flow.sdc)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/situla_rob/eco $(FLOW_WORK)/reports/asap7/situla_rob/eco
+	ECO_SLOW_LIBS="$$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
+	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	ECO_SDC=constraints/situla_rob_flow.sdc ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_REPORTS=$(FLOW_WORK)/reports/asap7/situla_rob/eco \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=$(abspath flow) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS="$$($(ORFS_ROUTE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco.tcl \
+		2>&1 | tee $(FLOW_WORK)/logs/asap7/situla_rob/eco/6_0_eco.log
+	@test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
 
 # CHECKS
 .PHONY: check-place check-floorplan check-floorplan-bad check-no-slvt-bad early
@@ -208,3 +241,31 @@ routed-picture: $(FLOW_RESULTS)/6_final.gds
 	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/routed_boxes.txt \
 		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_picture.py --width 800 $(FLOW_WORK)/reports/routed_boxes.txt $(FLOW_WORK)/reports/routed.png
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a Liberty timing model for each corner (one session each),
+# netlist, parasitics and constraints of the final database, in build/views.
+VIEWS = $(FLOW_WORK)/../views
+VIEW_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/situla_rob.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/situla_rob.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
+	cp constraints/situla_rob_func.sdc $(VIEWS)/situla_rob_func.sdc
+	cp constraints/situla_rob_shift.sdc $(VIEWS)/situla_rob_shift.sdc
+	corner=slow; VIEW=lef VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+		VIEW_OUT=$(VIEWS)/situla_rob.lef openroad -no_init -no_splash -exit scripts/write_views.tcl \
+		> $(VIEWS)/lef.log 2>&1 || { cat $(VIEWS)/lef.log; exit 1; }
+	@for corner in slow fast; do \
+		VIEW=lib VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		VIEW_OUT=$(VIEWS)/situla_rob_$$corner.lib openroad -no_init -no_splash -exit scripts/write_views.tcl \
+		> $(VIEWS)/lib_$$corner.log 2>&1 || { cat $(VIEWS)/lib_$$corner.log; exit 1; }; \
+		echo "views: situla_rob_$$corner.lib"; \
+	done
+	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef situla_rob_slow.lib situla_rob_fast.lib; do \
+		test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; exit 1; }; done
+	ls -l $(VIEWS)
