@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/situla_rob.toml
+# --record here writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 .PHONY: all test model-test function function-full ci clean
 
@@ -33,12 +35,23 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory cell-report CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# The feed points in signoff/situla_rob.power.toml follow the floorplan's M9 straps.
+# Sign-off compares the committed file with this one ([[rebuilt]]).
+.PHONY: power-sources
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	@mkdir -p $(FLOW_WORK)/reports
+	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_OUT=$(FLOW_WORK)/reports/situla_rob.power.toml \
+		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 clean:
 	rm -rf build/flow build/signoff

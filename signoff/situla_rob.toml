@@ -1,4 +1,4 @@
-include = "signoff/situla_rob.limits.toml"
+include = ["signoff/situla_rob.limits.toml", "signoff/situla_rob.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -112,3 +112,8 @@ reason = "flops are swapped to SDFH after the floorplan and stitched into chains
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/situla_rob.power.toml"
+built = "build/flow/reports/situla_rob.power.toml"
