@@ -139,8 +139,9 @@ Model tests are the pytest cases of the Python reference model.
        registers with a head pointer copy a cycle late.
      - Placement timing at SS with ideal clocks (run first-placement, WNS
        +38.4 ps, TNS 0, exception compare 142 ps of slack), in *First
-       placement at 1176 ps*. Timing after the tree and routing is not run
-       yet.
+       placement at 1176 ps*. Sign-off on the routed design (run final, in
+       *Sign-off*): setup -3.8 ps on one of 12,624 endpoints, a clock-gate
+       enable, at SS.
    * - R12
      - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
        the macros' 50 ps hold, which leaves hold repair to buffer most of the
@@ -148,18 +149,20 @@ Model tests are the pytest cases of the Python reference model.
      - medium
      - The macro clock is at least 50 ps early at FF, and every macro input
        is driven from a register in its channel.
-     - Not run yet. The stock tree (run trial-stock-cts, in *Trial clock
-       tree with the stock settings*) ran out of hold buffers (RSZ-0060),
-       because the constraints were not read again after the tree was built.
-       A tree stage of our own is the next work.
+     - Hold at FF after the tree and on the routed design, and the clock
+       report (*Clock tree, second build*, *Sign-off*). After the tree all
+       12 macros were 60 to 79 ps ahead at FF, with 3,689 hold buffers and
+       none on a macro input. On the routed design they are 41 to 78 ps
+       ahead, and g_payload[1].payload.tags_high is short of 50 ps (listed in
+       signoff/pending). Hold passes at every corner.
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the
        starting utilization to about 55%.
      - medium
      - The outline is sized from the scan-swapped area with taps at 52%.
-     - scripts/check_floorplan.py in CI, which reads 52.27% on the placed
-       design of run first-placement.
+     - scripts/check_floorplan.py in CI and in make signoff, which reads
+       52.21% on the placed design of run final.
    * - S1
      - A fabric reset during a send reset the holding register while the core
        half, not yet in reset, was loading its copy from it. The core copy

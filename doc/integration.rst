@@ -5,19 +5,17 @@ situla-rob integration notes
 situla-rob is hardened as one flat block, and every core of the processor
 contains one. Rename and the execution clusters sit against its west edge, the
 architectural map, the free list and the front end lie to the east, and the AHB
-fabric reaches it from the north. The figures below come from run
-first-placement (61 groups a thread, placed at 1176 ps with ideal clocks), which
-is recorded in *First placement at 1176 ps*. The clock tree, routing and the
-views for integration have not been built yet.
+fabric reaches it from the north. The figures below come from the routed
+design of run final (61 groups a thread, 1176 ps), recorded in *Sign-off*.
 
 
 Outline and pins
 ================
 
-The die is 171.018 x 108.540 um with the core inset by 2.16 um on every side
-(166.698 x 104.220 um), a 1.6:1 rectangle with its long axis west to east. It
-is derived from the netlist in *situla-rob specification*, section Floorplan,
-and is fixed at RTL freeze.
+The die is 169.560 x 107.730 um (18,267 um2) with the core inset by 2.16 um on
+every side (165.240 x 103.410 um), a 1.6:1 rectangle with its long axis west to
+east. It is derived from the netlist in *situla-rob specification*, section
+Floorplan, and is fixed by the RTL freeze.
 
 Every signal pin is placed by our own floorplan script in the order of the
 data flow. Within a port the bits run from bit 0 upward.
@@ -34,7 +32,7 @@ data flow. Within a port the bits run from bit 0 upward.
    * - West
      - M4
      - 316
-     - 0.288 um pitch, north to south, from y = 104.364 to 13.644 um
+     - 0.288 um pitch, north to south, from y = 103.548 to 12.828 um
      - dispatch_valid, dispatch_thread, dispatch_epoch, dispatch_uop_valid,
        dispatch_dest_valid, dispatch_arch_dest, dispatch_new_tag,
        dispatch_old_tag, dispatch_branch, dispatch_store, dispatch_pc. Then
@@ -44,7 +42,7 @@ data flow. Within a port the bits run from bit 0 upward.
    * - East
      - M4
      - 332
-     - 0.288 um pitch, north to south, from y = 104.364 to 9.036 um
+     - 0.288 um pitch, north to south, from y = 103.548 to 8.220 um
      - Retire slots 0 to 7, each as retire_valid, retire_thread,
        retire_dest_valid, retire_arch_dest, retire_new_tag, retire_branch,
        retire_store. Then retire_group_done, free slots 0 to 7 (free_valid,
@@ -60,12 +58,13 @@ data flow. Within a port the bits run from bit 0 upward.
    * - South
      - M5
      - 38
-     - 0.384 um pitch, west to east, from x = 78.396 to 92.604 um
+     - 0.384 um pitch, west to east, from x = 77.676 to 91.884 um
      - scan_in[0] to [16], test_mode, scan_enable, core_clk, core_rst_n,
        scan_out[0] to [16].
 
 Signals use M1 to M7. VDD and VSS are brought out as M9 straps, 1.6 um wide
-at 10.8 um pitch for each supply, across the whole outline.
+at 5.4 um pitch for each supply, running north to south across the whole
+core.
 
 
 Clocks and resets
@@ -76,8 +75,8 @@ and the chip needs no phase relation between them. Only the configuration
 handshake crosses. Its request and acknowledge pass two-flop synchronizers,
 and the data from its holding register is held to one core_clk period by a
 maximum delay. In shift mode both clocks run at 10 ns from separate sources.
-The block will have its own clock tree, with the macros on an early branch,
-which is not built yet.
+The block has its own clock tree, with each macro on an early branch of its
+own, 60 to 80 ps ahead of the register mean at FF.
 
 Both resets are active low and synchronous. Each must be asserted and released
 on an edge of its own clock by a synchronizer outside the block, because the
@@ -163,12 +162,15 @@ Power
 =====
 
 The block has one supply pair. The chip grid connects to its M9 straps, which
-reach the M5 and M6 straps and the M1 and M2 rails through M8 and via stacks.
-The static IR-drop limit of 3% per rail (21 mV of 0.7 V) is taken entirely
-inside the block, from the M9 straps down, so any drop in the chip grid above
-comes on top of it. The analysis assumes 2.5 mW for each of the
-twelve macros (30 mW in all) and standard-cell power from the activity of the
-sustained workload. Neither the power nor the drop has been computed yet.
+reach M8, the M5 and M6 straps and the M1 and M2 rails through via stacks, and
+the macros' M4 supply bars through M5 straps of their own. The static IR-drop
+limit of 3% per rail (21 mV of 0.7 V) is taken entirely inside the block. The
+analysis feeds each supply at both ends of every one of its M9 straps, on the
+north and south core edges, because that is where the core grid's straps
+continue into the block, and nothing above M9 crosses it. Any drop in the core
+grid up to those points comes on top. The analysis counts 7.2 mW for each
+macro, the kit view's 4.7 mW and the 2.5 mW that the specification assumes,
+and standard-cell power from the activity of the sustained workload.
 
 
 Rename and execution
@@ -185,7 +187,7 @@ so rename must wrap its tails after group 60.
 Hand-off views
 ==============
 
-None of the views is built yet, because routing is not done.
+``make views`` writes them from the final database into build/views.
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +196,19 @@ None of the views is built yet, because routing is not done.
    * - View
      - Contents
    * - GDS
-     - Routed layout with the macros merged.
+     - Routed layout, with the macros as empty cells to be merged at the top.
    * - LEF
-     - Abstract with the outline, pins and M9 supply straps.
+     - Abstract with the outline, pins and obstructions.
    * - Liberty
-     - Timing model of the ports at the slow and fast corners.
+     - Timing model of the ports at the slow and at the fast corner, each
+       written in an openroad session with only that corner loaded, from the
+       functional constraints without their driving cells.
    * - Netlist
      - Verilog netlist after routing, with the stitched scan chains.
    * - SPEF
-     - Extracted parasitics of the routed block.
+     - Parasitics extracted by OpenRCX from the routed block.
    * - SDC
-     - Block constraints for the functional and shift modes, which exist
-       today and are the source of the budgets above.
+     - Block constraints for the functional and shift modes.
 
 All timing figures that involve the macros rest on their typical-only model
 and are estimates.

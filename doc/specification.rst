@@ -478,9 +478,11 @@ starting utilization. Macros count in the utilization.
 
 The nominal core is about 172 x 107 um. The outline is fixed at RTL freeze from
 the measured scan-swapped area with taps, by the same arithmetic, and the
-check in CI then reads the placed utilization. At 61 groups (run
-first-placement, recorded in *First placement at 1176 ps*) the measured figures
-are:
+check in CI then reads the placed utilization. The freeze fixes the outline
+of the frozen RTL (run final, recorded in *Sign-off*): core 165.240 x 103.410 um
+and die 169.560 x 107.730 um (18,267 um2), at 52.21% starting utilization. The
+first full-size netlist at 61 groups (run first-placement, recorded in *First
+placement at 1176 ps*) measured:
 
 .. list-table::
    :header-rows: 1

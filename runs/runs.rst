@@ -19,9 +19,18 @@ trial-stock-cts    cts     failed         n/a         -554 (RSZ-0060)      n/a  
 clock-tree         cts     -48.1          -48.1       +9.2 SS, +9.9 FF     n/a       n/a        9,592 um2
 global-route       grt     -54.6          -1,821.7    -61.1 FF             0         n/a        9,665 um2
 routed             route   not reached    n/a         n/a                  n/a       6,329 (i2) n/a
+clock-tree-2       cts     +2.9           0           +9.8 (flow)          n/a       n/a        9,190 um2
+global-route-2     grt     -31.6          -394.7      -3.5                 0         n/a        9,464 um2
+routed-2           final   -32.3          -524.4      -0.7                 0         0 router   9,464 um2
+first-routed       signoff -30.7          -511.7      -0.04 FF             0         135 M6.W.2 6,558 um2 cells
+final              signoff -3.8           -3.8        +0.3 FF              0         0, drc ok  6,583 um2 cells
 =================  ======  =============  ==========  ===================  ========  =========  ==================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
-trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst. The routed
-row gives the router's violation count after its second iteration, when the run
-was stopped.
+trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
+clock-tree-2.rst, global-route-2.rst, routed-2.rst, signoff-first-routed.rst
+(first-routed), power-grid.rst and signoff.rst (final). The routed row gives
+the router's violation count after its second iteration, when the run was
+stopped. The signoff rows are sign-off's own figures with OpenRCX parasitics,
+and their cell area is sign-off's, which leaves out taps and fill. The
+first-routed and final rows are the runs of commits ac951c9 and 0790d0d.

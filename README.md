@@ -9,97 +9,98 @@ a fault. Priority weights and thread enables come over an AHB-Lite port on the
 fabric clock. The block is flat, about 48,000 cells and twelve 64x64 register
 file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
 
-![Placed layout: macros dark blue, flops red, logic blue, buffers green](runs/layout-small.png)
+![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **not signed off.** The RTL passes its bench, coverage and mutants,
-and the design is placed at the target clock. The clock tree and global
-routing are built with the team's own hooks; detailed routing, the GDS and
-the whole sign-off run are the next stages. The RTL is not frozen yet.
+Status: **not signed off.** The design is routed to GDS and `make signoff`
+runs end to end. The last sign-off run passes every check but one: setup at SS
+misses by 3.8 ps on one clock-gate enable (runs/signoff.rst). The RTL is
+frozen at commit 2499d1a.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 53c5aab (unchanged
-since). The placement run is first-placement at commit 6c151b4, which a clean
-CI checkout reproduced exactly. The clock-tree and global-route runs are the
-flow of this commit. All slack is at SS with the flow's parasitic estimates,
-so every figure is an estimate until the routed database is extracted, and
-every path through a macro rests on its typical-only view.
+Figures are from run final (`make signoff` on the flow of commit 0790d0d, RTL of
+commit 2499d1a), recorded in runs/signoff.rst and runs/signoff.csv. Timing is
+sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on the
+macros, whose timing views are typical only, so paths through a macro are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | 1176 ps | +38.4 ps at placement; -54.6 ps, TNS -1,821.7 ps at global route | first-placement, global-route |
-| fabric_clk | 2500 ps, asynchronous | met; the fabric reset's crossing bound misses by 48 to 55 ps after the tree | clock-tree, global-route |
-| hold at FF | 8 ps uncertainty | +9.9 ps after the tree; -61.1 ps at global route | clock-tree, global-route |
-| scan shift | 10 ns | all 17 chains shift in simulation; not yet timed | scan-sim on first-placement |
-| west input delay | 530 ps | worst input path +404.7 ps slack | first-placement |
-| east output delay | 590 ps | worst output path +239.6 ps slack | first-placement |
-| AHB delays | 1000 ps in and out | met at placement | first-placement |
-| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 89.5% of 48,019 placed cells | cell-report on first-placement |
-| outline | 1.6:1, 52% at the start | core 166.698 x 104.220 um, 52.27% | first-placement |
-| layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7, overflow 0 | global-route |
-| static IR drop | 3% per rail | not run | none |
-| macro clock lead | at least 50 ps at FF | 46 to 114 ps at FF; one macro short of 50 | clock-tree |
+| core_clk setup, func, SS | 1176 ps | -3.8 ps on 1 of 12,624 endpoints (TT +176.5, FF +268.2) | final |
+| hold, func and shift, FF | 8 ps uncertainty | +0.3 ps (SS +4.3, TT +0.5) | final |
+| shift mode | 10 ns | setup +5,675 ps at SS; hold as above | final |
+| fabric_clk | 2500 ps, asynchronous | met; crossing bounds +476 and +885 ps | final |
+| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | final |
+| clock tree | macros at least 50 ps ahead at FF | 60 to 79 ps at FF (126 to 180 ps at SS); skew 62 ps, port skew 37 ps, latency 359 ps, clock slew 42 ps | final, clock-tree-2 |
+| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.0% of 52,448 cells | final (cell report) |
+| outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2), core 165.240 x 103.410 um, 52.21% | final (check-floorplan) |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | final |
+| static IR drop | 3% per rail | 2.42% (17.0 mV) at 98.2 mW | final |
 | completion to retire | at most 5 cycles | 5 | bench, run latency |
 | sustained throughput | at least 4.0 micro-ops a cycle | 4.0 | bench, run workload |
-| cells | about 48,000, at most 96,000 | 48,019 placed plus 3,343 taps and 12 macros | first-placement |
+| cells | about 48,000, at most 96,000 | 46,771 synthesized; 52,448 routed plus taps, fill and 12 macros | final |
+| coverage | 90% of lines and branches | 349 of 349 lines, 115 of 116 branches | bench (in CI) |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 2499d1a. Every later commit changes only
+constraints, flow, checks and records. The freeze fixes the outline that
+`flow/outline.tcl` derives from the scan-swapped cell area with taps at 52%:
+die 169.560 x 107.730 um, die_area_um2 18,267 (core 165.240 x 103.410 um,
+17,087 um2).
 
 ## Closed and open
 
 Closed:
-- Specification (doc/specification.rst), interface (doc/interface.rst) with
-  the outcome of every request that can meet another, review table
-  (doc/design_review.rst) and integration notes (doc/integration.rst).
-- Python reference model with its tests (model/).
-- Full-size RTL (rtl/) and a self-checking testbench (tb/) of twelve runs,
-  written from the interface. `signoff run --only
-  lock,design,bench,coverage,mutants` passes: 349 of 349 lines, 115 of 116
-  branches, 28 of 30 mutants and 18 of 20 control mutants caught. The
-  survivors change logic whose effect never reaches the ports under legal
-  inputs.
-- Constraints for the func and shift modes (constraints/), and the flow
-  through global placement (flow/) with its own floorplan, pin order, power
-  grid and scan insertion. On the placed database the early sign-off run,
-  structure, crossings, gatesim (24 of 24), equiv and rtl pass.
-- Own checks: scan shift through every chain, a four-state reset simulation
-  in Icarus, and a cell report by threshold voltage, each seen to fail on a
-  bad case in tests/cases/.
+- Specification, interface, review table and integration notes (doc/), the
+  Python reference model (model/), the RTL (rtl/) and a testbench of twelve
+  runs written from the interface (tb/). Bench, coverage (in CI) and mutants
+  pass (28 of 30 and 18 of 20 caught; the survivors change nothing at the
+  ports under legal inputs).
+- The flow from RTL to GDS with our own floorplan, pin order, power grid, scan
+  swap and stitching, clock-tree hooks, timing repair on global routes, and
+  the hand-off views (`make views`).
+- Sign-off run final: 28 checks pass, among them drc, lvs, routing, ir, power,
+  clocks, electrical, gatesim, equiv, rtl, crossings and structure.
+- Own checks on the final database: scan shift through all 17 chains, the
+  four-state reset simulation, the cell report and the starting utilization,
+  each seen to fail on a bad case in tests/cases/, and the clock report at
+  both corners in both modes.
 
-Open:
-- Detailed routing, GDS and the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF, SDC). The tree's star-shaped branch ends delay the completion-port
-  registers and cause the hold misses at global route; the tree is to be
-  rebuilt before routing is judged.
-- The fabric reset's crossing bound (-48 ps) and the enable of the dispatch
-  clock gate (-52 ps) after the tree.
-- `make signoff` and the whole sign-off run; static IR drop; DRC and LVS.
-- RTL freeze and the outline that it fixes. Until then the outline is sized
-  from each netlist.
+Open (signoff/pending):
+- setup/func/SS, -3.8 ps on `status.g_thread[1].g_block[6].block_gate`'s
+  enable. `make eco` repairs it on the routed database; its last run is
+  recorded in runs/signoff.rst.
+- Weaknesses listed in runs/signoff.rst and doc/interface.rst: a repeated
+  faulting completion that breaks the execution rule can displace a younger
+  held fault; SYNC_BUSY can read 0 for about three fabric cycles after
+  core_rst_n is asserted; the scan simulation runs clocks in phase and proves
+  no clock purity; the reset check relies on Icarus, which resolves an unknown
+  condition to its else branch.
 
 ## Building and testing
 
 The test command is `make test`: the model tests and
 `signoff run signoff/situla_rob.toml --only lock,design,bench,coverage,mutants`.
-CI (`.ci/run`) runs `make ci`, which adds the flow to placement
-(`make place`, about 8 minutes on 8 cores), the placed-design checks
-(`make check-place check-floorplan`), the checks on their bad cases, and the
-early sign-off run (`make early`).
+CI (`.ci/run`) runs `make ci`, which adds the four-state reset check, the flow
+to placement, the placed-design checks, every own check against its bad case,
+and the early sign-off run.
 
 | target | what it does |
 |---|---|
-| `make synth` | library lists without SLVT, synthesis, SLVT check |
-| `make floorplan` | outline, macros, pins, taps, power grid, scan swap |
-| `make place` | global placement, scan stitching, resizing, detailed placement |
-| `make place-report` | worst path of each pipeline stage and the layout picture |
-| `make check-floorplan` | utilization, macros, pin sides, chains and layers against the targets |
-| `make check-place` | unconstrained endpoints, unmatched constraints, macros, supplies |
-| `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree with own hooks, global and detailed routing, GDS |
+| `make synth`, `make floorplan`, `make place` | synthesis without SLVT; outline, macros, pins, grid, scan swap; placement and scan stitching |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree with own hooks, global route with timing repair, detailed route, GDS |
+| `make eco` | setup and hold repair on the routed database, routing of the changed nets, final report and GDS (variant eco) |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
+| `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
+| `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
 | `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database) |
-| `make signoff` | everything to GDS, then `signoff run` and the own checks |
 
-Stages rerun when the content of their inputs changes. The build folder is
-build/ and is not kept in the repository.
+Stages rerun when the content of their inputs changes, and always with
+FLOW_CORES=8 (the thread count is part of each stage's key). The build folder
+is build/ and is not kept in the repository. A full build to GDS takes about
+80 minutes on 8 cores, half of it in detailed routing.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
-flow scripts with OpenROAD and Yosys, Verilator, KLayout's Python module for
-the pictures, and Python 3 with pytest, which `.ci/run` installs.
+flow scripts with OpenROAD, OpenRCX and Yosys, KLayout, Verilator, Icarus
+Verilog, and Python 3 with pytest, which `.ci/run` installs.
