@@ -30,10 +30,11 @@ ci: test xcheck xcheck-bad place check-place check-floorplan check-floorplan-bad
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own
 # checks on the final database. All of them run, and the target fails if any failed.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The design of record is the ECO's on the routed database (variant eco).
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) $(SIGNOFF_RECORD) || status=1; \
@@ -41,7 +42,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory cell-report CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim CHECK_DESIGN=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

@@ -139,9 +139,9 @@ Model tests are the pytest cases of the Python reference model.
        registers with a head pointer copy a cycle late.
      - Placement timing at SS with ideal clocks (run first-placement, WNS
        +38.4 ps, TNS 0, exception compare 142 ps of slack), in *First
-       placement at 1176 ps*. Sign-off on the routed design (run final, in
-       *Sign-off*): setup -3.8 ps on one of 12,624 endpoints, a clock-gate
-       enable, at SS.
+       placement at 1176 ps*. Sign-off on the routed design (runs final and
+       eco, in *Sign-off*): setup -3.8 ps on one clock-gate enable before
+       the ECO and +6.8 ps at SS after it.
    * - R12
      - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
        the macros' 50 ps hold, which leaves hold repair to buffer most of the

@@ -182,18 +182,19 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Skew, insertion delay and slew at every pin of the clock trees, for each mode and
 # corner, from the database of CLOCK_STAGE (with its SPEF where the flow wrote one).
 CLOCK_STAGE ?= 6_final
+CLOCK_RESULTS ?= $(FLOW_RESULTS)
 CLOCK_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
 
 define clock_session
-	CLOCK_LIBS="$$($(CLOCK_LIB_LIST))" CLOCK_ODB=$(FLOW_RESULTS)/$(2).odb CLOCK_SDC="$(3)" \
-		CLOCK_SPEF=$(wildcard $(FLOW_RESULTS)/$(2).spef) CLOCK_MODE=$(1) CLOCK_CORNER=$$corner \
+	CLOCK_LIBS="$$($(CLOCK_LIB_LIST))" CLOCK_ODB=$(CLOCK_RESULTS)/$(2).odb CLOCK_SDC="$(3)" \
+		CLOCK_SPEF=$(wildcard $(CLOCK_RESULTS)/$(2).spef) CLOCK_MODE=$(1) CLOCK_CORNER=$$corner \
 		CLOCK_OUT=$(FLOW_WORK)/reports/clock/$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/clock_report.tcl \
 		> $(FLOW_WORK)/reports/clock/$(4).log 2>&1
 endef
 
 .PHONY: clock-report clock-report-bad
-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_WORK)/reports/clock
 	@status=0; for corner in slow fast; do \
 		$(call clock_session,func,$(CLOCK_STAGE),constraints/situla_rob_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt) || status=1; \
@@ -237,31 +238,33 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/reports/place_boxes.txt $(FLOW_WORK)/reports/place.png
 
 .PHONY: routed-picture
-routed-picture: $(FLOW_RESULTS)/6_final.gds
-	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/routed_boxes.txt \
+routed-picture: $(ECO_RESULTS)/6_final.gds
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/routed_boxes.txt \
 		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_picture.py --width 800 $(FLOW_WORK)/reports/routed_boxes.txt $(FLOW_WORK)/reports/routed.png
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a Liberty timing model for each corner (one session each),
-# netlist, parasitics and constraints of the final database, in build/views.
+# netlist, parasitics and constraints of the final database (the ECO's), in
+# build/views.
 VIEWS = $(FLOW_WORK)/../views
+VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
 
 .PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
+views: $(VIEW_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/situla_rob.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/situla_rob.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/situla_rob.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/situla_rob.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
 	cp constraints/situla_rob_func.sdc $(VIEWS)/situla_rob_func.sdc
 	cp constraints/situla_rob_shift.sdc $(VIEWS)/situla_rob_shift.sdc
-	corner=slow; VIEW=lef VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	corner=slow; VIEW=lef VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
 		VIEW_OUT=$(VIEWS)/situla_rob.lef openroad -no_init -no_splash -exit scripts/write_views.tcl \
 		> $(VIEWS)/lef.log 2>&1 || { cat $(VIEWS)/lef.log; exit 1; }
 	@for corner in slow fast; do \
-		VIEW=lib VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		VIEW=lib VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
+		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
 		VIEW_OUT=$(VIEWS)/situla_rob_$$corner.lib openroad -no_init -no_splash -exit scripts/write_views.tcl \
 		> $(VIEWS)/lib_$$corner.log 2>&1 || { cat $(VIEWS)/lib_$$corner.log; exit 1; }; \
 		echo "views: situla_rob_$$corner.lib"; \

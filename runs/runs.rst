@@ -24,13 +24,15 @@ global-route-2     grt     -31.6          -394.7      -3.5                 0    
 routed-2           final   -32.3          -524.4      -0.7                 0         0 router   9,464 um2
 first-routed       signoff -30.7          -511.7      -0.04 FF             0         135 M6.W.2 6,558 um2 cells
 final              signoff -3.8           -3.8        +0.3 FF              0         0, drc ok  6,583 um2 cells
+eco                signoff +6.8           0           -1.0 TT              0         0, drc ok  6,583 um2 cells
 =================  ======  =============  ==========  ===================  ========  =========  ==================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
 clock-tree-2.rst, global-route-2.rst, routed-2.rst, signoff-first-routed.rst
-(first-routed), power-grid.rst and signoff.rst (final). The routed row gives
+(first-routed), power-grid.rst and signoff.rst (final, eco). The routed row gives
 the router's violation count after its second iteration, when the run was
 stopped. The signoff rows are sign-off's own figures with OpenRCX parasitics,
 and their cell area is sign-off's, which leaves out taps and fill. The
-first-routed and final rows are the runs of commits ac951c9 and 0790d0d.
+first-routed and final rows are the runs of commits ac951c9 and 0790d0d, and
+the eco row that of the commit that records it.

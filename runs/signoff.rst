@@ -1,10 +1,10 @@
 Sign-off
 ========
 
-Run final is ``make signoff`` on the flow of commit 0790d0d (RTL of commit
-2499d1a): the whole flow from synthesis to GDS with the grid of *Power grid*,
-timing repair on global routes and the scan-port buffers, then ``signoff run``
-and every own check.
+Run final is the flow of commit 0790d0d (RTL of commit 2499d1a) from synthesis
+to GDS, with the grid of *Power grid*, timing repair on global routes and the
+scan-port buffers, followed by ``signoff run`` and every own check. Run eco is
+the scripted ECO on that routed database, and is the design of record.
 
 .. image:: final.png
 
@@ -80,9 +80,47 @@ of finding R12, although the placement estimate of the tree stage put it at
 is 192 ps at SS on the routed wires. Hold at the macro inputs still passes at
 every corner.
 
+ECO on the routed database
+--------------------------
+
+``make eco`` (``flow/eco.tcl``) reads the final database with its OpenRCX
+parasitics for both corners, repairs setup with 5 ps of margin and hold with
+5 ps, routes again the nets of every changed cell and of every cell within
+1 um of one, fills, and makes the final report and GDS of variant eco. It is
+the design of record, and ``make signoff`` judges it.
+
+::
+
+    [INFO RSZ-0051] Resized 3 instances: 1 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0033] No hold violations found.
+    eco: 3 cells changed, 103 cells beside them
+    eco: 218 nets to route again
+
+Detailed routing of those nets took 33 minutes, since every pass covers the
+whole die: 1,345, 426, 412, 4, then 0 markers. ``make signoff`` on it (run eco,
+commit of this record) read:
+
+==========================  ===================================  =====================
+figure                      eco                                  final
+==========================  ===================================  =====================
+setup WNS, func             +6.8 SS, +184.2 TT, +272.1 FF        -3.8 SS
+hold WNS, func and shift    -0.02 SS, -1.0 TT, -0.6 FF           +4.3 SS, +0.3 FF
+failing endpoints           1 (hold)                             1 (setup)
+static IR drop              2.42%                                2.42%
+clock latency / skew        360 / 61 ps, port skew 36 ps         359 / 62 ps
+router markers / drc / lvs  0 / pass / pass                      0 / pass / pass
+==========================  ===================================  =====================
+
+The hold miss is the port path from scan_in[14] through its port buffer to
+``retire.flush_pc[0]/SI``, with the input delay of 0 ps against the mean clock
+arrival. The ECO's own analysis read +5.4 ps of hold there. It reads one
+extraction for both corners in one session, while sign-off times each corner
+alone, which the 5 ps margin did not cover. The next round needs a hold margin
+of about 10 ps.
+
 Not run or not checked
 ----------------------
 
 - The Liberty views were written but not read back into a top-level timing
   run.
-- The ECO stage is recorded below only as far as it ran.
+- The ECO's hold repair was judged only by sign-off, after routing.

@@ -3,11 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/situla_rob/base"
+results = "build/flow/results/asap7/situla_rob/eco"
+synthesis = "build/flow/results/asap7/situla_rob/base"
 odb = "6_final.odb"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$odb"
 gds = "$results/6_final.gds"
 

@@ -11,31 +11,34 @@ file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
 
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **not signed off.** The design is routed to GDS and `make signoff`
-runs end to end. The last sign-off run passes every check but one: setup at SS
-misses by 3.8 ps on one clock-gate enable (runs/signoff.rst). The RTL is
+Status: **not signed off.** The design is routed to GDS, and `make signoff`
+runs end to end on it and on the scripted ECO of the routed database. The last
+sign-off run (run eco) passes every check but slack: hold misses by 1.0 ps at
+TT on one scan-input path, and setup is met (runs/signoff.rst). The RTL is
 frozen at commit 2499d1a.
 
 ## Targets and results
 
-Figures are from run final (`make signoff` on the flow of commit 0790d0d, RTL of
-commit 2499d1a), recorded in runs/signoff.rst and runs/signoff.csv. Timing is
+Figures are from run eco (`make signoff` on the flow of commit 0790d0d and the
+ECO of this commit, RTL of commit 2499d1a), recorded in runs/signoff.rst and
+runs/signoff.csv. The clock-tree figures at FF are from the clock report of
+run final, before the ECO, which resized three cells. Timing is
 sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on the
 macros, whose timing views are typical only, so paths through a macro are
 estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, func, SS | 1176 ps | -3.8 ps on 1 of 12,624 endpoints (TT +176.5, FF +268.2) | final |
-| hold, func and shift, FF | 8 ps uncertainty | +0.3 ps (SS +4.3, TT +0.5) | final |
-| shift mode | 10 ns | setup +5,675 ps at SS; hold as above | final |
-| fabric_clk | 2500 ps, asynchronous | met; crossing bounds +476 and +885 ps | final |
-| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | final |
-| clock tree | macros at least 50 ps ahead at FF | 60 to 79 ps at FF (126 to 180 ps at SS); skew 62 ps, port skew 37 ps, latency 359 ps, clock slew 42 ps | final, clock-tree-2 |
+| core_clk setup, func, SS | 1176 ps | +6.8 ps (TT +184.2, FF +272.1) | eco |
+| hold, func and shift | 8 ps uncertainty | -1.0 ps at TT on 1 of 12,622 endpoints (FF -0.6, SS -0.02) | eco |
+| shift mode | 10 ns | setup +5,679 ps at SS; hold as above | eco |
+| fabric_clk | 2500 ps, asynchronous | met; reset crossing bounds +476 and +885 ps | final |
+| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | eco |
+| clock tree | macros at least 50 ps ahead at FF | 42 to 78 ps at FF on the routed design (run eco), one macro short (60 to 79 ps after the tree); skew 61 ps, port skew 36 ps, latency 360 ps, clock slew 42 ps | final, eco, clock-tree-2 |
 | no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.0% of 52,448 cells | final (cell report) |
 | outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2), core 165.240 x 103.410 um, 52.21% | final (check-floorplan) |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | final |
-| static IR drop | 3% per rail | 2.42% (17.0 mV) at 98.2 mW | final |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | eco |
+| static IR drop | 3% per rail | 2.42% (17.0 mV) at 98.2 mW | eco |
 | completion to retire | at most 5 cycles | 5 | bench, run latency |
 | sustained throughput | at least 4.0 micro-ops a cycle | 4.0 | bench, run workload |
 | cells | about 48,000, at most 96,000 | 46,771 synthesized; 52,448 routed plus taps, fill and 12 macros | final |
@@ -60,7 +63,7 @@ Closed:
 - The flow from RTL to GDS with our own floorplan, pin order, power grid, scan
   swap and stitching, clock-tree hooks, timing repair on global routes, and
   the hand-off views (`make views`).
-- Sign-off run final: 28 checks pass, among them drc, lvs, routing, ir, power,
+- Sign-off run eco: 28 checks pass, among them drc, lvs, routing, ir, power,
   clocks, electrical, gatesim, equiv, rtl, crossings and structure.
 - Own checks on the final database: scan shift through all 17 chains, the
   four-state reset simulation, the cell report and the starting utilization,
@@ -68,9 +71,11 @@ Closed:
   both corners in both modes.
 
 Open (signoff/pending):
-- setup/func/SS, -3.8 ps on `status.g_thread[1].g_block[6].block_gate`'s
-  enable. `make eco` repairs it on the routed database; its last run is
-  recorded in runs/signoff.rst.
+- Hold, -1.0 ps at TT on one endpoint (scan_in[14] to
+  `retire.flush_pc[0]/SI`), in both modes. The ECO's own analysis read +5.4 ps
+  there, so its 5 ps hold margin was too small.
+- `g_payload[1].payload.tags_high` is 41.7 ps ahead of the register mean at FF
+  on the routed design, short of 50 ps (hold at its inputs passes).
 - Weaknesses listed in runs/signoff.rst and doc/interface.rst: a repeated
   faulting completion that breaks the execution rule can displace a younger
   held fault; SYNC_BUSY can read 0 for about three fabric cycles after
