@@ -43,6 +43,7 @@ signoff: eco
 	$(MAKE) --no-print-directory cell-report CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

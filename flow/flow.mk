@@ -25,12 +25,13 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 RTL_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(filter-out rtl/sim/%,$(shell find rtl -name '*.sv' 2>/dev/null))))
 
 # STAGE KEYS
-# A key holds the hash of a stage's inputs and is rewritten only when that hash
-# changes, so make's date test on it reruns a stage exactly when content changed.
+# A key holds the hash of a stage's inputs (files, and settings given as the second
+# argument) and is rewritten only when that hash changes, so make's date test on it
+# reruns a stage exactly when content changed.
 define write_key
 	@mkdir -p $(@D)
 	@sha256sum $(1) | sha256sum > $@.new
-	@echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_CORES)' | sha256sum >> $@.new
+	@echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_CORES)$(if $(2), $(2))' | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
 endef
 
@@ -123,30 +124,50 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) do-finish do-gds
 
 # ECO
-# Setup and hold repair on the routed database, with the final extraction, then
-# routing of the changed nets, fill, and the final report and GDS of variant eco.
+# Two scripted stages on the routed database, both in variant eco. The first
+# (eco_clock.tcl) puts a repeater on each macro clock branch that is short of its
+# lead at FF, routes the changed nets and extracts. The second (eco.tcl) repairs
+# setup and hold at the three corners on that extraction, routes the changed nets
+# and fills. The flow's final report and GDS then run on the result.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/eco
+ECO_MACRO_LEAD ?= 60
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
+ECO_LIBS = $$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)
+ECO_ENV = ECO_SLOW_LIBS="$(ECO_LIBS)" ECO_TYP_LIBS="$$(echo $(ECO_LIBS) | sed 's/_SS_/_TT_/g')" \
+	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
+	ECO_SDC=constraints/situla_rob_flow.sdc ECO_REPORTS=$(FLOW_WORK)/reports/asap7/situla_rob/eco \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=$(abspath flow) \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS="$$($(ORFS_ROUTE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/situla_rob/eco
 
-$(FLOW_KEYS)/eco.key: flow-force $(FLOW_KEYS)/final.key
-	$(call write_key,$(FLOW_KEYS)/final.key flow/eco.tcl constraints/situla_rob_flow.sdc)
+$(FLOW_KEYS)/eco_clock.key: flow-force $(FLOW_KEYS)/final.key
+	$(call write_key,$(FLOW_KEYS)/final.key flow/eco_clock.tcl flow/eco_common.tcl constraints/situla_rob_flow.sdc,\
+		$(ECO_MACRO_LEAD))
 
-.PHONY: eco
+$(FLOW_KEYS)/eco.key: flow-force $(FLOW_KEYS)/eco_clock.key
+	$(call write_key,$(FLOW_KEYS)/eco_clock.key flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+.PHONY: eco eco-clock
+eco-clock: $(ECO_RESULTS)/6_0_clock.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/situla_rob/eco $(FLOW_WORK)/reports/asap7/situla_rob/eco
-	ECO_SLOW_LIBS="$$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
-	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
-	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	ECO_SDC=constraints/situla_rob_flow.sdc ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	ECO_REPORTS=$(FLOW_WORK)/reports/asap7/situla_rob/eco \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=$(abspath flow) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS="$$($(ORFS_ROUTE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+$(ECO_RESULTS)/6_0_clock.odb: $(FLOW_KEYS)/eco_clock.key $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/situla_rob/eco
+	rm -f $@
+	$(ECO_ENV) ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) ECO_OUT=$@ ECO_OUT_SPEF=$(ECO_RESULTS)/6_0_clock.spef \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco_clock.tcl \
+		2>&1 | tee $(ECO_LOGS)/6_0_eco_clock.log
+	@test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_KEYS)/eco.key $(ECO_RESULTS)/6_0_clock.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ENV) ECO_ODB=$(ECO_RESULTS)/6_0_clock.odb ECO_SPEF=$(ECO_RESULTS)/6_0_clock.spef \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco.tcl \
-		2>&1 | tee $(FLOW_WORK)/logs/asap7/situla_rob/eco/6_0_eco.log
+		2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	@test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
@@ -179,15 +200,21 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/situla_rob.toml --early $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK REPORT
-# Skew, insertion delay and slew at every pin of the clock trees, for each mode and
-# corner, from the database of CLOCK_STAGE (with its SPEF where the flow wrote one).
+# Skew, insertion delay and slew at every pin of the clock trees, for each mode at
+# SS, TT and FF, from the database of CLOCK_STAGE (with its SPEF where the flow
+# wrote one). At FF it also fails where a macro clock pin is less than
+# CLOCK_MACRO_LEAD ahead of the register mean (finding R12).
 CLOCK_STAGE ?= 6_final
 CLOCK_RESULTS ?= $(FLOW_RESULTS)
-CLOCK_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
+CLOCK_MACRO_LEAD ?= 50
+# The typical corner's Liberty files are the slow ones' TT twins.
+CLOCK_LIB_LIST = sed -n "s/^override export $$(echo $${corner/typ/slow} | tr a-z A-Z)_LIB_FILES := //p" \
+	$(FLOW_WORK)/libraries/libraries.mk | if [ $$corner = typ ]; then sed 's/_SS_/_TT_/g'; else cat; fi
 
 define clock_session
-	CLOCK_LIBS="$$($(CLOCK_LIB_LIST))" CLOCK_ODB=$(CLOCK_RESULTS)/$(2).odb CLOCK_SDC="$(3)" \
-		CLOCK_SPEF=$(wildcard $(CLOCK_RESULTS)/$(2).spef) CLOCK_MODE=$(1) CLOCK_CORNER=$$corner \
+	CLOCK_LIBS="$$($(CLOCK_LIB_LIST))" CLOCK_ODB=$(5)/$(2).odb CLOCK_SDC="$(3)" \
+		CLOCK_SPEF=$(wildcard $(5)/$(2).spef) CLOCK_MODE=$(1) CLOCK_CORNER=$$corner \
+		CLOCK_MACRO_LEAD="$$(if [ $$corner = fast ]; then echo $(CLOCK_MACRO_LEAD); fi)" \
 		CLOCK_OUT=$(FLOW_WORK)/reports/clock/$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/clock_report.tcl \
 		> $(FLOW_WORK)/reports/clock/$(4).log 2>&1
@@ -196,18 +223,26 @@ endef
 .PHONY: clock-report clock-report-bad
 clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_WORK)/reports/clock
-	@status=0; for corner in slow fast; do \
-		$(call clock_session,func,$(CLOCK_STAGE),constraints/situla_rob_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt) || status=1; \
-		$(call clock_session,shift,$(CLOCK_STAGE),constraints/situla_rob_shift.sdc,$(CLOCK_STAGE)_shift_$$corner.txt) || status=1; \
+	@status=0; for corner in slow typ fast; do \
+		$(call clock_session,func,$(CLOCK_STAGE),constraints/situla_rob_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
+		$(call clock_session,shift,$(CLOCK_STAGE),constraints/situla_rob_shift.sdc,$(CLOCK_STAGE)_shift_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
 	done; cat $(FLOW_WORK)/reports/clock/$(CLOCK_STAGE)_*.txt; exit $$status
 
-# Passes only when the report reads a clock slew limit that the tree breaks and fails.
+# Passes only when the report rejects both bad cases: a clock slew limit that the
+# tree breaks, and the tree stage's database with one macro branch moved onto a
+# register leaf net (tests/cases/clock_late_macro.tcl).
 clock-report-bad: $(FLOW_RESULTS)/4_cts.odb
-	@mkdir -p $(FLOW_WORK)/reports/clock
-	@corner=slow; if $(call clock_session,func,4_cts,tests/cases/clock_slew_limit.sdc,bad_limit.txt); then \
+	@mkdir -p $(FLOW_WORK)/reports/clock $(FLOW_WORK)/checks
+	@corner=slow; if $(call clock_session,func,4_cts,tests/cases/clock_slew_limit.sdc,bad_limit.txt,$(FLOW_RESULTS)); then \
 		cat $(FLOW_WORK)/reports/clock/bad_limit.txt; echo "clock_report.tcl accepted tests/cases/clock_slew_limit.sdc"; exit 1; fi
 	@cat $(FLOW_WORK)/reports/clock/bad_limit.txt
 	@grep -q '^  FAIL slew' $(FLOW_WORK)/reports/clock/bad_limit.txt
+	BAD_IN=$(FLOW_RESULTS)/4_cts.odb BAD_OUT=$(FLOW_WORK)/checks/4_cts_late_macro.odb \
+		openroad -no_init -no_splash -exit tests/cases/clock_late_macro.tcl > $(FLOW_WORK)/checks/clock_late_macro.log 2>&1
+	@corner=fast; if $(call clock_session,func,4_cts_late_macro,constraints/situla_rob_func.sdc,bad_lead.txt,$(FLOW_WORK)/checks); then \
+		cat $(FLOW_WORK)/reports/clock/bad_lead.txt; echo "clock_report.tcl accepted the late macro branch"; exit 1; fi
+	@cat $(FLOW_WORK)/reports/clock/bad_lead.txt
+	@grep -q '^  FAIL lead' $(FLOW_WORK)/reports/clock/bad_lead.txt
 
 # STAGE TIMING
 # Setup, hold, area and cells of a stage's database at each corner, one session a
@@ -249,7 +284,7 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 # build/views.
 VIEWS = $(FLOW_WORK)/../views
 VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEW_LIB_LIST = sed -n "s/^override export $${corner^^}_LIB_FILES := //p" $(FLOW_WORK)/libraries/libraries.mk
+VIEW_LIB_LIST = $(CLOCK_LIB_LIST)
 
 .PHONY: views
 views: $(VIEW_RESULTS)/6_final.gds
@@ -262,13 +297,13 @@ views: $(VIEW_RESULTS)/6_final.gds
 	corner=slow; VIEW=lef VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
 		VIEW_OUT=$(VIEWS)/situla_rob.lef openroad -no_init -no_splash -exit scripts/write_views.tcl \
 		> $(VIEWS)/lef.log 2>&1 || { cat $(VIEWS)/lef.log; exit 1; }
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 		VIEW=lib VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
 		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
 		VIEW_OUT=$(VIEWS)/situla_rob_$$corner.lib openroad -no_init -no_splash -exit scripts/write_views.tcl \
 		> $(VIEWS)/lib_$$corner.log 2>&1 || { cat $(VIEWS)/lib_$$corner.log; exit 1; }; \
 		echo "views: situla_rob_$$corner.lib"; \
 	done
-	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef situla_rob_slow.lib situla_rob_fast.lib; do \
+	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef situla_rob_slow.lib situla_rob_typ.lib situla_rob_fast.lib; do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; exit 1; }; done
 	ls -l $(VIEWS)

@@ -119,10 +119,24 @@ foreach clock [all_clocks] {
       [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late]]
     puts $out [format "  skew at registers (latest late less earliest early): %.1f ps" \
       [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+    # Finding R12: each macro clock pin at least CLOCK_MACRO_LEAD ps ahead of the
+    # register mean, where the caller sets it (at FF).
+    set lead_limit [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : ""}]
     foreach row [lsearch -all -inline -index 0 $rows macro] {
-      if {[lindex $row 3] eq ""} continue
-      puts $out [format "  macro %s: %.1f ps ahead of the register mean" [lindex $row 1] \
-        [expr {$mean - ([lindex $row 3] + [lindex $row 4]) / 2.0}]]
+      if {[lindex $row 3] eq ""} {
+        puts $out "  FAIL macro [lindex $row 1] has no clock arrival"
+        incr failures
+        continue
+      }
+      set lead [expr {$mean - ([lindex $row 3] + [lindex $row 4]) / 2.0}]
+      puts $out [format "  macro %s: %.1f ps ahead of the register mean" [lindex $row 1] $lead]
+      if {$lead_limit ne "" && $lead < $lead_limit} {
+        puts $out [format "  FAIL lead %.1f ps, less than %s ps, at %s" $lead $lead_limit [lindex $row 1]]
+        incr failures
+      }
+    }
+    if {$lead_limit ne "" && [llength [lsearch -all -index 0 $rows macro]]} {
+      puts $out "  macro lead limit: $lead_limit ps"
     }
     set gated {}
     foreach row $timed {
