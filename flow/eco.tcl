@@ -11,16 +11,21 @@ foreach corner {slow typ fast} {
   }
 }
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/final_layers.tcl
-set_propagated_clock [all_clocks]
 
 # The kit has one extraction rule file, so one extraction serves every corner.
+# The parasitics come before the constraints: the port budgets count from the
+# register nearest the mean clock arrival (at_mean_arrival), which the SDC picks
+# when it is read. Read before the SPEF, it picked a register 8 to 12 ps later
+# than the mean on the extracted wires, and port hold read 9 ps better here than
+# in sign-off.
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report {} {
@@ -39,9 +44,6 @@ puts "eco: before repair"
 eco_report
 
 # REPAIR
-# Sign-off times each corner alone and sets the port budgets from each corner's own
-# mean clock arrival, while this session loads all three: on one scan-input port
-# path its hold read 6 ps below this session's. ECO_HOLD_MARGIN covers that.
 set block [ord::get_db_block]
 set before [eco_snapshot $block]
 eco_start_route

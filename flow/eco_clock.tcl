@@ -68,7 +68,11 @@ eco_finish_route eco_clock
 
 # EXTRACTION
 # The next stage times the changed clock with extracted wires, as the final report
-# does.
+# does. The database is written first: extract_parasitics rewrites every net's wire
+# in the database (all 53,208 nets changed length and shape count in a test on
+# the final database), and a database written after it left the next detailed
+# route with 1.4 million markers and broken nets.
+write_db $::env(ECO_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_OUT_SPEF)
@@ -77,4 +81,3 @@ read_spef $::env(ECO_OUT_SPEF)
 dict for {name lead} [eco_macro_leads $block] {
   puts [format "eco clock: %s %.1f ps ahead at FF after the edit" $name $lead]
 }
-write_db $::env(ECO_OUT)

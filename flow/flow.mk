@@ -132,7 +132,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/eco
 ECO_MACRO_LEAD ?= 60
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
 ECO_LIBS = $$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)
 ECO_ENV = ECO_SLOW_LIBS="$(ECO_LIBS)" ECO_TYP_LIBS="$$(echo $(ECO_LIBS) | sed 's/_SS_/_TT_/g')" \
 	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
