@@ -141,7 +141,8 @@ Model tests are the pytest cases of the Python reference model.
        +38.4 ps, TNS 0, exception compare 142 ps of slack), in *First
        placement at 1176 ps*. Sign-off on the routed design (runs final and
        eco, in *Sign-off*): setup -3.8 ps on one clock-gate enable before
-       the ECO and +6.8 ps at SS after it.
+       the ECO and +6.8 ps at SS after it. Run eco-2, the design of record
+       (*ECO, second round*): +4.9 ps at SS, TNS 0.
    * - R12
      - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
        the macros' 50 ps hold, which leaves hold repair to buffer most of the
@@ -150,11 +151,16 @@ Model tests are the pytest cases of the Python reference model.
      - The macro clock is at least 50 ps early at FF, and every macro input
        is driven from a register in its channel.
      - Hold at FF after the tree and on the routed design, and the clock
-       report (*Clock tree, second build*, *Sign-off*). After the tree all
-       12 macros were 60 to 79 ps ahead at FF, with 3,689 hold buffers and
-       none on a macro input. On the routed design they are 41 to 78 ps
-       ahead, and g_payload[1].payload.tags_high is short of 50 ps (listed in
-       signoff/pending). Hold passes at every corner.
+       report, which fails a macro less than 50 ps ahead at FF and is seen to
+       fail on a tree-stage database with one macro branch moved onto a
+       register leaf net (*Clock tree, second build*, *Sign-off*, *ECO,
+       second round*). After the tree all 12 macros were 60 to 79 ps ahead
+       at FF, with 3,689 hold buffers and none on a macro input. On the
+       routed design of run final they were 41 to 78 ps ahead:
+       g_payload[1].payload.tags_high hung on a 160 um branch from the clock
+       port. The ECO's clock stage put repeaters on the four long branches,
+       and on run eco-2 the macros are 67.9 to 80.5 ps ahead at FF in func
+       mode (75.7 to 88.4 in shift). Hold passes at every corner.
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the

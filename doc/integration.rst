@@ -6,7 +6,8 @@ situla-rob is hardened as one flat block, and every core of the processor
 contains one. Rename and the execution clusters sit against its west edge, the
 architectural map, the free list and the front end lie to the east, and the AHB
 fabric reaches it from the north. The figures below come from the routed
-design of run final (61 groups a thread, 1176 ps), recorded in *Sign-off*.
+design of run eco-2 (61 groups a thread, 1176 ps), recorded in *ECO, second
+round*.
 
 
 Outline and pins
@@ -76,7 +77,7 @@ handshake crosses. Its request and acknowledge pass two-flop synchronizers,
 and the data from its holding register is held to one core_clk period by a
 maximum delay. In shift mode both clocks run at 10 ns from separate sources.
 The block has its own clock tree, with each macro on an early branch of its
-own, 60 to 80 ps ahead of the register mean at FF.
+own, 68 to 81 ps ahead of the register mean at FF.
 
 Both resets are active low and synchronous. Each must be asserted and released
 on an edge of its own clock by a synchronizer outside the block, because the
@@ -200,7 +201,7 @@ Hand-off views
    * - LEF
      - Abstract with the outline, pins and obstructions.
    * - Liberty
-     - Timing model of the ports at the slow and at the fast corner, each
+     - Timing model of the ports at the slow, typical and fast corners, each
        written in an openroad session with only that corner loaded, from the
        functional constraints without their driving cells.
    * - Netlist

@@ -25,14 +25,22 @@ routed-2           final   -32.3          -524.4      -0.7                 0    
 first-routed       signoff -30.7          -511.7      -0.04 FF             0         135 M6.W.2 6,558 um2 cells
 final              signoff -3.8           -3.8        +0.3 FF              0         0, drc ok  6,583 um2 cells
 eco                signoff +6.8           0           -1.0 TT              0         0, drc ok  6,583 um2 cells
+eco-2-try1        eco     +5.4 (flow)    0           +10.0 (flow)         n/a       1.4M (i0)  n/a
+eco-2-try2        eco     +5.4 (flow)    0           +5.6 (flow)          n/a       2.0M (i0)  n/a
+eco-2              signoff +4.9           0           +5.4 FF              0         0, drc ok  6,584 um2 cells
 =================  ======  =============  ==========  ===================  ========  =========  ==================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
 clock-tree-2.rst, global-route-2.rst, routed-2.rst, signoff-first-routed.rst
-(first-routed), power-grid.rst and signoff.rst (final, eco). The routed row gives
+(first-routed), power-grid.rst, signoff.rst (final, eco) and eco-2.rst
+(eco-2 and its two stopped tries, eco-2 the design of record). The eco-2-try
+rows give the ECO session's own figures after repair; both detailed routes
+stopped on broken nets after their first iteration, with 1,445,836 and
+1,980,144 markers. The routed row gives
 the router's violation count after its second iteration, when the run was
 stopped. The signoff rows are sign-off's own figures with OpenRCX parasitics,
 and their cell area is sign-off's, which leaves out taps and fill. The
-first-routed and final rows are the runs of commits ac951c9 and 0790d0d, and
-the eco row that of the commit that records it.
+first-routed and final rows are the runs of commits ac951c9 and 0790d0d, the
+eco row that of commit 394421f, and the eco-2 row that of the commit that
+records it (the ECO of run final in two stages).

@@ -4,7 +4,9 @@ Sign-off
 Run final is the flow of commit 0790d0d (RTL of commit 2499d1a) from synthesis
 to GDS, with the grid of *Power grid*, timing repair on global routes and the
 scan-port buffers, followed by ``signoff run`` and every own check. Run eco is
-the scripted ECO on that routed database, and is the design of record.
+the first scripted ECO on that routed database. Both are kept here as they
+ran. The design of record is run eco-2, the ECO of run final in two stages,
+which passes sign-off (*ECO, second round*, runs/eco-2.rst).
 
 .. image:: final.png
 

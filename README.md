@@ -11,37 +11,36 @@ file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
 
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **not signed off.** The design is routed to GDS, and `make signoff`
-runs end to end on it and on the scripted ECO of the routed database. The last
-sign-off run (run eco) passes every check but slack: hold misses by 1.0 ps at
-TT on one scan-input path, and setup is met (runs/signoff.rst). The RTL is
-frozen at commit 2499d1a.
+Status: **signed off.** `make signoff` on run eco-2 reads
+`SIGNOFF PASS situla_rob: 29 passed` (runs/eco-2.rst, runs/signoff.csv), with
+every own check passing and signoff/pending empty. The design is routed to
+GDS, and run eco-2, the scripted ECO of the routed database in two stages, is
+the design of record. The RTL is frozen at commit 2499d1a.
 
 ## Targets and results
 
-Figures are from run eco (`make signoff` on the flow of commit 0790d0d and the
-ECO of this commit, RTL of commit 2499d1a), recorded in runs/signoff.rst and
-runs/signoff.csv. The clock-tree figures at FF are from the clock report of
-run final, before the ECO, which resized three cells. Timing is
+Figures are from run eco-2: the flow of commit 0790d0d from synthesis to the
+routed database (run final), the two ECO stages and `make signoff` of the
+commit that records it (see runs/runs.rst), RTL of commit 2499d1a. Timing is
 sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on the
 macros, whose timing views are typical only, so paths through a macro are
 estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, func, SS | 1176 ps | +6.8 ps (TT +184.2, FF +272.1) | eco |
-| hold, func and shift | 8 ps uncertainty | -1.0 ps at TT on 1 of 12,622 endpoints (FF -0.6, SS -0.02) | eco |
-| shift mode | 10 ns | setup +5,679 ps at SS; hold as above | eco |
+| core_clk setup, func | 1176 ps | +4.9 ps at SS (TT +178.1, FF +268.2), TNS 0 | eco-2 |
+| hold, func and shift | 8 ps uncertainty | +5.4 ps at FF (SS +8.7, TT +11.7), TNS 0 | eco-2 |
+| shift mode | 10 ns | setup +5,677 ps at SS; hold as above | eco-2 |
 | fabric_clk | 2500 ps, asynchronous | met; reset crossing bounds +476 and +885 ps | final |
-| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | eco |
-| clock tree | macros at least 50 ps ahead at FF | 42 to 78 ps at FF on the routed design (run eco), one macro short (60 to 79 ps after the tree); skew 61 ps, port skew 36 ps, latency 360 ps, clock slew 42 ps | final, eco, clock-tree-2 |
-| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.0% of 52,448 cells | final (cell report) |
+| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | eco-2 |
+| clock tree | macros at least 50 ps ahead at FF | 67.9 to 80.5 ps at FF (func); skew 61 ps, port skew 37 ps, latency 360 ps, clock slew 42 ps | eco-2 |
+| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.0% of cells | eco-2 (cell report) |
 | outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2), core 165.240 x 103.410 um, 52.21% | final (check-floorplan) |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | eco |
-| static IR drop | 3% per rail | 2.42% (17.0 mV) at 98.2 mW | eco |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | eco-2 |
+| static IR drop | 3% per rail | 2.43% (17.0 mV) at 98.2 mW | eco-2 |
 | completion to retire | at most 5 cycles | 5 | bench, run latency |
 | sustained throughput | at least 4.0 micro-ops a cycle | 4.0 | bench, run workload |
-| cells | about 48,000, at most 96,000 | 46,771 synthesized; 52,448 routed plus taps, fill and 12 macros | final |
+| cells | about 48,000, at most 96,000 | 46,771 synthesized; 52,453 placed plus taps, fill and 12 macros | eco-2 |
 | coverage | 90% of lines and branches | 349 of 349 lines, 115 of 116 branches | bench (in CI) |
 
 ## RTL freeze and outline
@@ -61,21 +60,27 @@ Closed:
   pass (28 of 30 and 18 of 20 caught; the survivors change nothing at the
   ports under legal inputs).
 - The flow from RTL to GDS with our own floorplan, pin order, power grid, scan
-  swap and stitching, clock-tree hooks, timing repair on global routes, and
-  the hand-off views (`make views`).
-- Sign-off run eco: 28 checks pass, among them drc, lvs, routing, ir, power,
-  clocks, electrical, gatesim, equiv, rtl, crossings and structure.
+  swap and stitching, clock-tree hooks, timing repair on global routes, the
+  two ECO stages and the hand-off views (`make views`: GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC). doc/physical.rst describes them.
+- Sign-off run eco-2: SIGNOFF PASS, 29 checks, among them slack, drc, lvs,
+  routing, ir, power, clocks, electrical, gatesim, equiv, rtl, crossings and
+  structure.
 - Own checks on the final database: scan shift through all 17 chains, the
-  four-state reset simulation, the cell report and the starting utilization,
-  each seen to fail on a bad case in tests/cases/, and the clock report at
-  both corners in both modes.
+  four-state reset simulation, the cell report, the starting utilization and
+  the clock report at SS, TT and FF in both modes with the macro lead of
+  finding R12 at FF, each seen to fail on a bad case in tests/cases/.
 
-Open (signoff/pending):
-- Hold, -1.0 ps at TT on one endpoint (scan_in[14] to
-  `retire.flush_pc[0]/SI`), in both modes. The ECO's own analysis read +5.4 ps
-  there, so its 5 ps hold margin was too small.
-- `g_payload[1].payload.tags_high` is 41.7 ps ahead of the register mean at FF
-  on the routed design, short of 50 ps (hold at its inputs passes).
+Open:
+- signoff/pending is empty: no sign-off check misses.
+- Hold at FF is +5.4 ps in the block alone. A flat timing run of the top can
+  read hold inside the block a few ps worse, and the Liberty views have not
+  been read back into a top-level run.
+- The tree stage reads the SDC before it estimates parasitics, so the flow's
+  repairs before the ECO aim at a port reference chosen on other arrivals
+  (runs/eco-2.rst). The ECO and sign-off choose their own.
+- The clock report's shift-mode rows cover only the ungated registers, since
+  OpenSTA passes no edge through a clock gate whose SE is held at 1.
 - Weaknesses listed in runs/signoff.rst and doc/interface.rst: a repeated
   faulting completion that breaks the execution rule can displace a younger
   held fault; SYNC_BUSY can read 0 for about three fabric cycles after
@@ -95,16 +100,18 @@ and the early sign-off run.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | synthesis without SLVT; outline, macros, pins, grid, scan swap; placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with own hooks, global route with timing repair, detailed route, GDS |
-| `make eco` | setup and hold repair on the routed database, routing of the changed nets, final report and GDS (variant eco) |
+| `make eco-clock`, `make eco` | on the routed database: repeaters on slow macro clock branches, then setup and hold repair at SS, TT and FF, routing of the changed nets, final report and GDS (variant eco) |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
 | `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
 | `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
-| `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database) |
+| `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database); each has a `-bad` twin that must fail |
 
 Stages rerun when the content of their inputs changes, and always with
 FLOW_CORES=8 (the thread count is part of each stage's key). The build folder
-is build/ and is not kept in the repository. A full build to GDS takes about
-80 minutes on 8 cores, half of it in detailed routing.
+is build/ and is not kept in the repository. A full build to the ECO's GDS
+takes about 2 hours 40 minutes on 8 cores: 78 minutes to the routed GDS of
+run final, then 36 and 41 minutes for the two ECO stages, most of each in
+detailed routing. `make signoff` adds about 20 minutes.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
 flow scripts with OpenROAD, OpenRCX and Yosys, KLayout, Verilator, Icarus
