@@ -58,3 +58,8 @@ min = 4.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 5
+
+# OUTLINE, fixed at RTL freeze: die 169.560 x 107.730 um
+[[goal]]
+figure = "die_area_um2"
+max = 18267
