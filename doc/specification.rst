@@ -480,7 +480,15 @@ The nominal core is about 172 x 107 um. The outline is fixed at RTL freeze from
 the measured scan-swapped area with taps, by the same arithmetic, and the
 check in CI then reads the placed utilization. The freeze fixes the outline
 of the frozen RTL (run final, recorded in *Sign-off*): core 165.240 x 103.410 um
-and die 169.560 x 107.730 um (18,267 um2), at 52.21% starting utilization. The
+and die 169.560 x 107.730 um (18,267 um2), at 52.21% starting utilization.
+
+The 1.6:1 ratio applies to the core, which reads 1.598:1 once its width is
+rounded to the 0.054 um site and its height to the 0.27 um row. The die adds
+2.16 um on every side, which is 40 sites and 8 rows, so the core stays on the
+site and row grid, and the pins on the die edge and their M4 and M5 stubs lie
+outside the rows and the ends of the M1 rails. The same 4.32 um added to both
+sides makes the die 1.574:1, and the die is what the integrator sees in the
+LEF. The
 first full-size netlist at 61 groups (run first-placement, recorded in *First
 placement at 1176 ps*) measured:
 

@@ -1,7 +1,4 @@
-# CONSTRAINTS AFTER THE TREE
-# The port budgets count from the registers' mean clock arrival, which only exists now.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 # MACRO CLOCK TAP
 # Each macro hangs on a branch of its own from a net of the register tree, so that it
@@ -70,6 +67,16 @@ proc tree_taps {root} {
   return $taps
 }
 
+proc tap_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  }
+  return [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  }]]
+}
+
 proc nearest_tap {taps x y earliest latest} {
   set best ""
   foreach tap $taps {
@@ -128,8 +135,59 @@ dict for {key group} $groups {
   $branch setSigType CLOCK
   [$driver findITerm Y] connect $branch
   [$buffer findITerm A] connect $branch
-  lappend buffers [list $driver $group $x $y]
+  lappend buffers [list $driver $group $x $y $buffer $count]
   incr count
+}
+
+# A branch longer than 100 um gets BUFx12 repeaters spaced evenly along it, at
+# most 100 um apart. From the clock port to the far row of macros the branches
+# run 135 to 162 um, and in run final one of them reached 192 ps of slew at SS at
+# the buffer beside the macros, which left them 41 ps ahead at FF on the routed
+# wires against 62 ps in this stage's estimate. A second repeater on a 162 um
+# branch cost 8 ps of lead at FF in the estimate.
+proc repeat_branch {driver buffer index} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  while {[string match macro_repeater_* [[set repeater [[$net getFirstOutput] getInst]] getName]]} {
+    set upstream [[$repeater findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    set net $upstream
+  }
+
+  lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+  lassign [$input getAvgXY] found x1 y1
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {int(ceil($length / 100.0)) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  $input disconnect
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block $master macro_repeater_${index}_$k]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block macro_repeater_net_${index}_$k]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+  }
+  $input connect $net
+  return $count
+}
+
+proc repeat_branches {buffers} {
+  set total 0
+  foreach entry $buffers {
+    lassign $entry driver group x y buffer index
+    incr total [repeat_branch $driver $buffer $index]
+  }
+  puts "macro clocks: $total repeaters on long branches"
 }
 
 proc hang {driver tap} {
@@ -145,7 +203,7 @@ proc hang {driver tap} {
 
 # The branch (two buffers and the wire between them) takes about 110 ps at SS, so
 # the first tap is about 250 ps ahead of the register mean. Later rounds move a
-# branch by its shortfall against 120 ps at SS and 60 ps at FF, or back by its
+# branch by its shortfall against 120 ps at SS and 70 ps at FF, or back by its
 # excess where that is over 50 ps, since an early macro only moves the hold problem
 # onto its read data. The fast lead is scaled to the slow corner by the ratio of
 # the register means.
@@ -161,6 +219,7 @@ foreach entry $buffers {
   hang $driver $tap
   dict set chosen $driver $tap
 }
+repeat_branches $buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -173,10 +232,10 @@ for {set round 1} {$round <= 6} {incr round} {
   foreach entry $buffers {
     lassign $entry driver group x y
     set need [expr {max(120 - [group_lead $group max $register_slow], \
-      $scale * (60 - [group_lead $group min $register_fast]))}]
+      $scale * (70 - [group_lead $group min $register_fast]))}]
     if {$need <= 0 && $need >= -50} continue
     set current [lindex [dict get $chosen $driver] 0]
-    set arrival [get_property [get_pins [[[$current getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set arrival [tap_arrival $current]
     set target [expr {$arrival - $need - 15}]
     set tap [nearest_tap $taps $x $y [expr {$target - 25}] [expr {$target + 10}]]
     if {$tap eq "" && $need > 0} {
@@ -190,6 +249,7 @@ for {set round 1} {$round <= 6} {incr round} {
   puts [format "macro clocks: round %d, register mean %.1f ps at SS, %.1f ps at FF, %d branches moved" \
     $round $register_slow $register_fast $moved]
   if {$moved == 0} break
+  repeat_branches $buffers
   detailed_placement
   estimate_parasitics -placement
 }
@@ -204,10 +264,18 @@ foreach entry $buffers {
   if {$lead_fast < 50} {
     incr short
   }
-  puts [format "macro clocks: %s drives %d pins from %s, %.1f ps ahead at SS, %.1f at FF" \
-    [$driver getName] [llength $group] [$net getName] [group_lead $group max $register_slow] $lead_fast]
+  set buffer [lindex $entry 4]
+  set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+  puts [format "macro clocks: %s drives %d pins from %s, %.1f ps ahead at SS, %.1f at FF, %.1f ps of slew at %s" \
+    [$driver getName] [llength $group] [$net getName] [group_lead $group max $register_slow] $lead_fast \
+    $slew [$buffer getName]]
 }
 puts "macro clocks: $short macros less than 50 ps ahead at FF"
+
+# CONSTRAINTS
+read_timing_constraints $::env(FLOW_SDC_FILE) "tree stage, placement parasitics"
+add_clock_gate_margin 20
+allow_scan_flop_sizes
 
 # TIMING REPAIR
 repair_timing_helper

@@ -1,35 +1,29 @@
 # MACRO CLOCK BRANCHES ON THE ROUTED DATABASE
 # Finding R12 wants every macro's clock at least 50 ps ahead of the register mean
-# at FF. The tree stage judges that on placement estimates. On routed wires the
-# branches that run from the clock port to the far row of macros are slower: about
-# 160 um of wire from one BUFx12, with up to 190 ps of slew at the input of the
-# buffer beside the macro. A branch whose macros are less than ECO_MACRO_LEAD ahead
-# at FF, on the final extraction, gets a BUFx12 repeater halfway along its wire.
-# Only the fast corner is loaded, as in the clock report.
+# at FF. The tree stage builds the branches for that on placement estimates and
+# puts repeaters on those over 100 um. This stage reads the leads on the final
+# extraction and changes nothing unless a branch falls short of ECO_MACRO_LEAD.
+# Such a branch gets a BUFx12 repeater halfway along its last wire. Only the fast
+# corner is loaded, as in the clock report.
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/final_layers.tcl
-set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# BRANCHES SHORT OF THE LEAD
 set block [ord::get_db_block]
-set leads [eco_macro_leads $block]
-set before [eco_snapshot $block]
-eco_start_route
-
-set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set new_nets {}
-dict for {name lead} $leads {
-  set buffer [$block findInst $name]
-  set input [$buffer findITerm A]
+set targets {}
+dict for {name lead} [eco_macro_leads $block] {
+  set input [[$block findInst $name] findITerm A]
   set branch [$input getNet]
   set driver [$branch getFirstOutput]
   lassign [$driver getAvgXY] found x0 y0
@@ -49,17 +43,36 @@ dict for {name lead} $leads {
   }
   set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
   set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+  lappend targets [list $name [$branch getName] $x $y]
+  puts [format "%s, repeater at (%.1f, %.1f) um" $line $x $y]
+}
+
+# NO CHANGE
+# The tree stage repeats long branches itself, so this stage normally passes the
+# routed database and its extraction on unchanged.
+if {[llength $targets] == 0} {
+  puts "eco clock: no repeater, database and extraction passed on unchanged"
+  write_db $::env(ECO_OUT)
+  file copy -force $::env(ECO_SPEF) $::env(ECO_OUT_SPEF)
+  exit
+}
+
+# REPEATERS
+set before [eco_snapshot $block]
+eco_start_route
+set new_nets {}
+foreach target $targets {
+  lassign $target name branch x y
   set label [string map {macro_clock_ macro_repeater_} $name]
-  insert_buffer -net [get_nets [$branch getName]] -load_pins [get_pins $name/A] \
+  insert_buffer -net [get_nets $branch] -load_pins [get_pins $name/A] \
     -buffer_cell BUFx12_ASAP7_75t_R -location [list $x $y] \
     -buffer_name $label -net_name ${label}_net
   # insert_buffer appends a number to the names given: the names are set again.
-  set net [$input getNet]
+  set net [[[$block findInst $name] findITerm A] getNet]
   [[$net getFirstOutput] getInst] rename $label
   $net rename ${label}_net
   $net setSigType CLOCK
   lappend new_nets $net
-  puts [format "%s, repeater %s at (%.1f, %.1f) um" $line $label $x $y]
 }
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Shared by the ECO stages on the routed database (eco_clock.tcl, eco.tcl).
+# Shared by the ECO stages on the routed database (eco_clock.tcl, eco_timing.tcl, eco_route.tcl).
 
 # Every cell's location and master, recorded ahead of an edit.
 proc eco_snapshot {block} {

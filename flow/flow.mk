@@ -27,10 +27,11 @@ RTL_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(filter-out rtl/sim/%,$(shell f
 # STAGE KEYS
 # A key holds the hash of a stage's inputs (files, and settings given as the second
 # argument) and is rewritten only when that hash changes, so make's date test on it
-# reruns a stage exactly when content changed.
+# reruns a stage exactly when content changed. Only contents count, not paths, so
+# a copy of the work folder keeps its keys.
 define write_key
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
+	@set -o pipefail; sha256sum $(1) | cut -c1-64 | sha256sum > $@.new
 	@echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_CORES)$(if $(2), $(2))' | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
 endef
@@ -52,7 +53,7 @@ $(FLOW_KEYS)/place.key: flow-force $(FLOW_KEYS)/floorplan.key
 	$(call write_key,$(FLOW_KEYS)/floorplan.key flow/scan_stitch.tcl flow/connect_supplies.tcl)
 
 $(FLOW_KEYS)/cts.key: flow-force $(FLOW_KEYS)/place.key
-	$(call write_key,$(FLOW_KEYS)/place.key flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
+	$(call write_key,$(FLOW_KEYS)/place.key flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/timing_setup.tcl \
 		constraints/situla_rob_flow.sdc constraints/situla_rob_func.sdc)
 
 $(FLOW_KEYS)/grt.key: flow-force $(FLOW_KEYS)/cts.key
@@ -62,7 +63,7 @@ $(FLOW_KEYS)/route.key: flow-force $(FLOW_KEYS)/grt.key
 	$(call write_key,$(FLOW_KEYS)/grt.key)
 
 $(FLOW_KEYS)/final.key: flow-force $(FLOW_KEYS)/route.key
-	$(call write_key,$(FLOW_KEYS)/route.key flow/final_layers.tcl)
+	$(call write_key,$(FLOW_KEYS)/route.key flow/final_layers.tcl flow/final_timing.tcl)
 
 # LIBRARIES
 $(FLOW_WORK)/libraries/libraries.mk: $(FLOW_KEYS)/libraries.key
@@ -126,9 +127,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 # ECO
 # Two scripted stages on the routed database, both in variant eco. The first
 # (eco_clock.tcl) puts a repeater on each macro clock branch that is short of its
-# lead at FF, routes the changed nets and extracts. The second (eco.tcl) repairs
-# setup and hold at the three corners on that extraction, routes the changed nets
-# and fills. The flow's final report and GDS then run on the result.
+# lead at FF, routes the changed nets and extracts, and passes the database on
+# unchanged when every branch has its lead. The second repairs setup and hold on
+# that extraction in one session a corner (eco_timing.tcl, FF, TT, then SS),
+# routes the changed nets and fills (eco_route.tcl). The flow's final report and
+# GDS then run on the result.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/eco
 ECO_MACRO_LEAD ?= 60
 ECO_SETUP_MARGIN ?= 5
@@ -143,11 +146,11 @@ ECO_ENV = ECO_SLOW_LIBS="$(ECO_LIBS)" ECO_TYP_LIBS="$$(echo $(ECO_LIBS) | sed 's
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/situla_rob/eco
 
 $(FLOW_KEYS)/eco_clock.key: flow-force $(FLOW_KEYS)/final.key
-	$(call write_key,$(FLOW_KEYS)/final.key flow/eco_clock.tcl flow/eco_common.tcl constraints/situla_rob_flow.sdc,\
-		$(ECO_MACRO_LEAD))
+	$(call write_key,$(FLOW_KEYS)/final.key flow/eco_clock.tcl flow/eco_common.tcl flow/timing_setup.tcl \
+		constraints/situla_rob_flow.sdc,$(ECO_MACRO_LEAD))
 
 $(FLOW_KEYS)/eco.key: flow-force $(FLOW_KEYS)/eco_clock.key
-	$(call write_key,$(FLOW_KEYS)/eco_clock.key flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call write_key,$(FLOW_KEYS)/eco_clock.key flow/eco_timing.tcl flow/eco_route.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 .PHONY: eco eco-clock
 eco-clock: $(ECO_RESULTS)/6_0_clock.odb
@@ -162,12 +165,25 @@ $(ECO_RESULTS)/6_0_clock.odb: $(FLOW_KEYS)/eco_clock.key $(FLOW_RESULTS)/6_final
 		2>&1 | tee $(ECO_LOGS)/6_0_eco_clock.log
 	@test -f $@
 
+ECO_CORNER_LIBS = $$(case $$corner in slow) echo $(ECO_LIBS);; typ) echo $(ECO_LIBS) | sed 's/_SS_/_TT_/g';; \
+	fast) sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk;; esac)
+
 $(ECO_RESULTS)/6_final.gds: $(FLOW_KEYS)/eco.key $(ECO_RESULTS)/6_0_clock.odb
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ENV) ECO_ODB=$(ECO_RESULTS)/6_0_clock.odb ECO_SPEF=$(ECO_RESULTS)/6_0_clock.spef \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco.tcl \
-		2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+	rm -f $(ECO_RESULTS)/6_0_*.odb.part $(ECO_RESULTS)/6_1_fill.odb
+	@set -o pipefail; input=$(ECO_RESULTS)/6_0_clock.odb; for corner in fast typ slow; do \
+		$(ECO_ENV) ECO_CORNER=$$corner ECO_LIBS="$(ECO_CORNER_LIBS)" ECO_ODB=$$input \
+		ECO_SPEF=$(ECO_RESULTS)/6_0_clock.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$$(if [ $$corner = fast ]; then echo ECO_SNAPSHOT=$(ECO_RESULTS)/6_0_cells.txt; fi) \
+		ECO_OUT=$(ECO_RESULTS)/6_0_$$corner.odb.part \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco_timing.tcl \
+		2>&1 | tee $(ECO_LOGS)/6_0_eco_$$corner.log || exit 1; \
+		test -f $(ECO_RESULTS)/6_0_$$corner.odb.part || exit 1; \
+		input=$(ECO_RESULTS)/6_0_$$corner.odb.part; \
+	done
+	set -o pipefail; $(ECO_ENV) ECO_ODB=$(ECO_RESULTS)/6_0_slow.odb.part ECO_SNAPSHOT=$(ECO_RESULTS)/6_0_cells.txt \
+	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco_route.tcl \
+		2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log
 	@test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds

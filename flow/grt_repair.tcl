@@ -3,8 +3,15 @@
 # is repaired here. Global-route parasitics read within 1 ps of the extracted ones
 # on this block (-31.6 against -32.3 ps), so the repair aims at what routing gives.
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] timing_setup.tcl]
+read_timing_constraints $::env(FLOW_SDC_FILE) "global route stage, global-route parasitics"
+add_clock_gate_margin 20
+allow_scan_flop_sizes
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Hold on the short scan paths reads 5 to 8 ps less on the routed wires at FF
+# than here: with a margin of 10 ps, 159 endpoints came out between -2 and +5 ps,
+# 119 of them SI pins of the payload buffers (runs/closure.rst).
+repair_timing -hold -hold_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

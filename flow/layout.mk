@@ -27,3 +27,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

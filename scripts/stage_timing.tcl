@@ -19,6 +19,14 @@ if {[file exists $::env(STAGE_PARASITICS)]} {
   estimate_parasitics -placement
 }
 
+# After the tree the constraints are read again, once the parasitics are known.
+if {![string match {[123]_*} [file tail $::env(STAGE_ODB)]]} {
+  source [file join [file dirname [info script]] .. flow timing_setup.tcl]
+  read_timing_constraints [file join [file dirname [info script]] .. constraints situla_rob_flow.sdc] \
+    "stage [file tail $::env(STAGE_ODB)], $::env(STAGE_PARASITICS)"
+  add_clock_gate_margin 0
+}
+
 # SUMMARY
 puts "stage [file tail $::env(STAGE_ODB)], corner $::env(STAGE_CORNER), parasitics $::env(STAGE_PARASITICS)"
 report_worst_slack -max -digits 1
