@@ -16,7 +16,7 @@ read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/final_layers.tcl
 set block [ord::get_db_block]
-if {[info exists ::env(ECO_SNAPSHOT)]} {
+if {[info exists ::env(ECO_SNAPSHOT)] && $::env(ECO_SNAPSHOT) ne ""} {
   set snapshot [open $::env(ECO_SNAPSHOT) w]
   puts $snapshot [eco_snapshot $block]
   close $snapshot
@@ -43,11 +43,30 @@ eco_report "before repair"
 # REPAIR
 # Setup is repaired at SS only, where it binds. Hold is repaired at every corner.
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized cells
+# move and the routing around them stays as it was.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [$inst getMaster]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 eco_report "after repair, placement estimates on the changed nets"
 

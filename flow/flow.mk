@@ -173,17 +173,25 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_KEYS)/eco.key $(ECO_RESULTS)/6_0_clock.odb
 	@set -o pipefail; input=$(ECO_RESULTS)/6_0_clock.odb; for corner in fast typ slow; do \
 		$(ECO_ENV) ECO_CORNER=$$corner ECO_LIBS="$(ECO_CORNER_LIBS)" ECO_ODB=$$input \
 		ECO_SPEF=$(ECO_RESULTS)/6_0_clock.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		$$(if [ $$corner = fast ]; then echo ECO_SNAPSHOT=$(ECO_RESULTS)/6_0_cells.txt; fi) \
+		ECO_SNAPSHOT=$$(if [ $$corner = fast ]; then echo $(ECO_RESULTS)/6_0_cells.txt; fi) \
 		ECO_OUT=$(ECO_RESULTS)/6_0_$$corner.odb.part \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco_timing.tcl \
 		2>&1 | tee $(ECO_LOGS)/6_0_eco_$$corner.log || exit 1; \
 		test -f $(ECO_RESULTS)/6_0_$$corner.odb.part || exit 1; \
 		input=$(ECO_RESULTS)/6_0_$$corner.odb.part; \
 	done
-	set -o pipefail; $(ECO_ENV) ECO_ODB=$(ECO_RESULTS)/6_0_slow.odb.part ECO_SNAPSHOT=$(ECO_RESULTS)/6_0_cells.txt \
-	ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	@rm -f $(ECO_RESULTS)/6_0_blocked.txt; for try in 1 2 3; do \
+		$(ECO_ENV) ECO_ODB=$(ECO_RESULTS)/6_0_slow.odb.part ECO_SNAPSHOT=$(ECO_RESULTS)/6_0_cells.txt \
+		ECO_BLOCKED=$(ECO_RESULTS)/6_0_blocked.txt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/eco_route.tcl \
-		2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log
+		> $(ECO_LOGS)/6_0_eco_route_$$try.log 2>&1; \
+		tail -5 $(ECO_LOGS)/6_0_eco_route_$$try.log; \
+		if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then break; fi; \
+		grep -o 'DRT-1231\] Pin [^ ]* does not' $(ECO_LOGS)/6_0_eco_route_$$try.log \
+			| sed 's/^DRT-1231\] Pin //; s/ does not$$//; s|/[^/]*$$||' >> $(ECO_RESULTS)/6_0_blocked.txt; \
+		grep -q 'DRT-1231' $(ECO_LOGS)/6_0_eco_route_$$try.log || exit 1; \
+		echo "eco: try $$try stopped on a pin without access, routing again"; \
+	done
 	@test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
@@ -293,33 +301,3 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/routed_boxes.txt \
 		openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_picture.py --width 800 $(FLOW_WORK)/reports/routed_boxes.txt $(FLOW_WORK)/reports/routed.png
-
-# HAND-OFF VIEWS
-# GDS, abstract LEF, a Liberty timing model for each corner (one session each),
-# netlist, parasitics and constraints of the final database (the ECO's), in
-# build/views.
-VIEWS = $(FLOW_WORK)/../views
-VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEW_LIB_LIST = $(CLOCK_LIB_LIST)
-
-.PHONY: views
-views: $(VIEW_RESULTS)/6_final.gds
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/situla_rob.gds
-	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/situla_rob.v
-	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
-	cp constraints/situla_rob_func.sdc $(VIEWS)/situla_rob_func.sdc
-	cp constraints/situla_rob_shift.sdc $(VIEWS)/situla_rob_shift.sdc
-	corner=slow; VIEW=lef VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
-		VIEW_OUT=$(VIEWS)/situla_rob.lef openroad -no_init -no_splash -exit scripts/write_views.tcl \
-		> $(VIEWS)/lef.log 2>&1 || { cat $(VIEWS)/lef.log; exit 1; }
-	@for corner in slow typ fast; do \
-		VIEW=lib VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
-		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
-		VIEW_OUT=$(VIEWS)/situla_rob_$$corner.lib openroad -no_init -no_splash -exit scripts/write_views.tcl \
-		> $(VIEWS)/lib_$$corner.log 2>&1 || { cat $(VIEWS)/lib_$$corner.log; exit 1; }; \
-		echo "views: situla_rob_$$corner.lib"; \
-	done
-	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef situla_rob_slow.lib situla_rob_typ.lib situla_rob_fast.lib; do \
-		test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; exit 1; }; done
-	ls -l $(VIEWS)
