@@ -23,9 +23,11 @@ test: model-test function-full
 # FLOW
 include flow/flow.mk
 include flow/checks.mk
+include flow/owncheck.mk
+include flow/handoff.mk
 
 ci: test xcheck xcheck-bad place check-place check-floorplan check-floorplan-bad check-no-slvt-bad \
-	cell-report cell-report-bad scan-sim scan-sim-bad early
+	cell-report cell-report-bad scan-sim scan-sim-bad mutant-proofs-bad early
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own
@@ -44,7 +46,13 @@ signoff: eco
 	$(MAKE) --no-print-directory scan-sim CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory clock-report-shift-bad CLOCK_BAD_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist-bad XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-check-bad || status=1; \
 	exit $$status
 
 # The feed points in signoff/situla_rob.power.toml follow the floorplan's M9 straps.

@@ -15,6 +15,16 @@ coverage and mutant checks on the current RTL. That run covered every line and
 115 of 116 branches, and caught 28 of 30 mutants and 18 of 20 control mutants.
 Model tests are the pytest cases of the Python reference model.
 
+M1 to M3 are the lines of the surviving mutants. No bench run can catch them,
+because the mutated term never reaches the ports. Each is settled by SBY
+proofs in tests/formal/ (``make mutant-proofs``) on the RTL with its clock
+gates (multiclock), by abc pdr or by k-induction on smtbmc with z3, and a cover
+on smtbmc with z3 shows that the mutated term is exercised. Two of them assume
+the partition bound, that the partition-full flag of rob_dispatch agrees with
+the number of groups the thread holds, which the status array's valid flops
+give and no proof here covers. The design is not changed for the mutants, so
+they stay in the table as weaknesses of the bench.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -128,7 +138,9 @@ Model tests are the pytest cases of the Python reference model.
      - Each domain's reset is ORed into every gate enable of that domain.
      - Bench resets, both resets from a random state with the traffic
        stopped. make xcheck (Icarus, unknown inputs, both resets at their
-       minimum lengths) finds no unknown output bit after reset.
+       minimum lengths) finds no unknown output bit after reset, and make
+       xcheck-netlist finds none on the final netlist, where an unknown
+       enable makes the gated clock unknown.
    * - R11
      - With SDFH clock-to-QN of about 130 ps, 35 ps setup and derate on
        unshared clock, logic gets about 900 ps (20 gates), not 25 to 30
@@ -159,8 +171,8 @@ Model tests are the pytest cases of the Python reference model.
        routed design of run final they were 41 to 78 ps ahead:
        g_payload[1].payload.tags_high hung on a 160 um branch from the clock
        port. The ECO's clock stage put repeaters on the four long branches,
-       and on run eco-2 the macros are 67.9 to 80.5 ps ahead at FF in func
-       mode (75.7 to 88.4 in shift). Hold passes at every corner.
+       and on run eco-2 the macros are 67.9 to 80.5 ps ahead at FF in both
+       modes. Hold passes at every corner.
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the
@@ -192,3 +204,41 @@ Model tests are the pytest cases of the Python reference model.
        test_s2_backlog_streams_one_group_per_cycle_through_the_read_path and
        test_s2_three_group_buffer_cannot_stream, which shows the three-group
        buffer draining three groups in four cycles.
+   * - M1
+     - Mutant of rob_payload.sv line 249: return_valid stuck at 0 in the
+       head look-ahead (k = 0) of thread 2. The look-ahead would miss a read
+       that returns into the head entry.
+     - low
+     - None. No read returns into the head entry. A group that is not copied
+       joins the four oldest at offset 3, and its read returns two edges
+       later, by when it has reached offset 1 at most. The head moves only
+       on a grant, which needs the look-ahead of the edge before.
+     - Proof payload_head_return: the term is 0 in every state after reset.
+       It assumes the split's grant rule, which proof split_grant_rule shows
+       on rob_retire_split, and the partition bound.
+   * - M2
+     - Mutant of rob_payload.sv line 248: the copy term of the next-group
+       look-ahead (k = 1) of thread 1 stuck at 0. In a cycle where the
+       second group of a thread is copied, the look-ahead shows it absent.
+     - low
+     - None. On that edge the split can load the group into a window only as
+       not ready: its status row was written on the edge before with done
+       set for the empty slots alone, and it holds no fault. Only a group of
+       4'b0000, which the interface rules out, would be ready then.
+     - Proof payload_next_copy, on the whole block: lemmas that the next
+       group is the staged one, that its row is fresh and that it holds no
+       fault, then the claim from them. The first and third lemmas assume
+       the partition bound. The cover shows the copy coinciding with a grant
+       of the thread.
+   * - M3
+     - Mutants of rob_status.sv line 164: the valid flop of thread 0 group 10
+       and of thread 1 group 50 stuck at 1 as the condition of
+       ``done <= done | completed``. The row then collects completions while
+       it is not allocated.
+     - low
+     - None. Done bits are read only through head_done, which the split
+       qualifies with head_valid, and the row write that sets valid also
+       reloads done.
+     - Proof status_idle_done, for any inputs: the status array and the
+       split of each copy give equal outputs. The covers show the done bits
+       of both rows parting.

@@ -13,10 +13,13 @@ round*.
 Outline and pins
 ================
 
-The die is 169.560 x 107.730 um (18,267 um2) with the core inset by 2.16 um on
-every side (165.240 x 103.410 um), a 1.6:1 rectangle with its long axis west to
-east. It is derived from the netlist in *situla-rob specification*, section
-Floorplan, and is fixed by the RTL freeze.
+The die is 169.560 x 107.730 um (18,267 um2), a 1.574:1 rectangle with its
+long axis west to east, and this is the size in the LEF abstract. The core is
+inset by 2.16 um on every side (165.240 x 103.410 um, 1.598:1), the 1.6:1 core
+of the specification rounded to the site and row grid. The inset is 40 sites
+and 8 rows, so the core stays on that grid, and the pins on the die edge lie
+outside the rows. The outline is derived from the netlist in *situla-rob
+specification*, section Floorplan, and is fixed by the RTL freeze.
 
 Every signal pin is placed by our own floorplan script in the order of the
 data flow. Within a port the bits run from bit 0 upward.
@@ -62,6 +65,15 @@ data flow. Within a port the bits run from bit 0 upward.
      - 0.384 um pitch, west to east, from x = 77.676 to 91.884 um
      - scan_in[0] to [16], test_mode, scan_enable, core_clk, core_rst_n,
        scan_out[0] to [16].
+
+The two data edges are listed below, one row for each run of bits of a port,
+with the pin centres of the routed layout. The tables are generated from the
+pin order of the floorplan script, and the LEF check holds the abstract to the
+same order.
+
+.. include:: pin_order_west.rst
+
+.. include:: pin_order_east.rst
 
 Signals use M1 to M7. VDD and VSS are brought out as M9 straps, 1.6 um wide
 at 5.4 um pitch for each supply, running north to south across the whole
@@ -192,7 +204,7 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
    * - View
      - Contents
@@ -200,16 +212,70 @@ Hand-off views
      - Routed layout, with the macros as empty cells to be merged at the top.
    * - LEF
      - Abstract with the outline, pins and obstructions.
-   * - Liberty
-     - Timing model of the ports at the slow, typical and fast corners, each
-       written in an openroad session with only that corner loaded, from the
-       functional constraints without their driving cells.
+   * - Liberty, late (situla_rob_slow.lib, situla_rob_typ.lib, situla_rob_fast.lib)
+     - Timing model of the ports for setup at the slow, typical and fast corners.
+       Its clock-to-output arcs are the nominal late delays. Setup and hold arcs
+       of the inputs carry the 5% derates.
+   * - Liberty, early (situla_rob_slow_early.lib, situla_rob_typ_early.lib,
+       situla_rob_fast_early.lib)
+     - Timing model of the ports for hold at the same corners. Its
+       clock-to-output arcs are the nominal early delays, and its input arcs are
+       those of the late view.
    * - Netlist
      - Verilog netlist after routing, with the stitched scan chains.
    * - SPEF
      - Parasitics extracted by OpenRCX from the routed block.
    * - SDC
      - Block constraints for the functional and shift modes.
+
+Each corner's Liberty views are written with only that corner loaded, from the
+functional constraints without their driving cells, on delays annotated with the
+drivers' slews. The top reads both views of a corner, the late one as the max
+library and the early one as the min library::
+
+    read_liberty -max situla_rob_slow.lib
+    read_liberty -min situla_rob_slow_early.lib
+
+Both views' clock-to-output arcs are nominal, so the top must derate the block's
+cell delays as it derates its own cells (5% early and late), and must not
+derate its timing checks. The budgets of *Port budgets* then give the same port
+slack through the views as in the block, within 4.5 ps on every port at SS, TT
+and FF. What is left reads up to 4.5 ps optimistic, for setup at the inputs and
+hold at the outputs. It comes from the ports' own nets, mostly the clock port's,
+which the views give the top's driving cell as one lumped capacitance. The top
+must keep that much in its own margins on paths through the block's ports.
+
+Two ports depend on the load of another port. flush_pc[43] is timed through the
+net of scan_out[14], and flush_pc[39] through that of scan_out[15]. Their arcs
+assume the 3 fF of *Port budgets* on those scan outputs, and a heavier load there
+makes the two flush outputs later than the views say.
+
+The views cannot carry the two bounds from a reset port into the other clock's
+domain (``set_max_delay -ignore_clock_latency`` of 2176 ps from fabric_rst_n to
+core_clk and 1706 ps from core_rst_n to fabric_clk). A Liberty check counts from
+the clock at the pin, and the view's arc already has the block's own latency to
+the synchronizer taken off, so such a bound on the view reads that latency too
+loose (184 ps at FF for fabric_rst_n). The top holds them as follows:
+
+- It sets these two checks of the views false, for example
+  ``set_false_path -setup -through [get_pins rob/fabric_rst_n] -to [get_clocks core_clk]``
+  with its own instance and clock names, and the same for core_rst_n against
+  fabric_clk.
+- It delivers each reset within its budget of *Port budgets*, as for every other
+  input.
+- The block's share of each bound, 1176 ps from the pin, is signed off in the
+  block and met with at least 474 ps to spare at every corner.
+
+A flat timing run with the netlist and SPEF views and the block's SDC applies
+both bounds as written.
+
+``make views-check`` reads each view where the top will read it and compares it
+with the routed database that sign-off judges: the LEF in a top that
+instantiates the block, the Liberty views in a harness at SS, TT and FF, the
+netlist and GDS against the database, the SPEF and both SDC files on the
+netlist. The Liberty comparison leaves out the two reset bounds and shows their
+figures apart. The SDC files source the sign-off tools' ``sdc.tcl`` for their
+port budgets.
 
 All timing figures that involve the macros rest on their typical-only model
 and are estimates.

@@ -27,7 +27,7 @@ global route    ``make grt``                       ``flow/route.mk``, ``flow/grt
 detailed route  ``make route``                     stock, with markers written every iteration
 final, GDS      ``make final``                     ``flow/final_layers.tcl``
 ECO             ``make eco-clock``, ``make eco``   ``flow/eco_common.tcl``, ``flow/eco_clock.tcl``, ``flow/eco.tcl``
-views           ``make views``                     ``scripts/write_views.tcl``
+views           ``make views``                     ``flow/handoff.mk``, ``scripts/write_views.tcl``, ``scripts/derate_sdf.py``, ``scripts/merge_view.py``
 sign-off        ``make signoff``                   ``signoff/situla_rob.toml`` and the own checks
 ==============  =================================  ==========================================
 
@@ -142,17 +142,44 @@ runs/clock-tree-2.rst):
   clock pins hang on a BUFx12 beside them (``macro_clock_N``), driven by a
   second BUFx12 at a tap of the register tree (``macro_tap_N``). The taps are
   chosen in rounds for at least 120 ps of lead over the register mean at SS
-  and 60 ps at FF (finding R12, *situla-rob design review*); the core_clk
+  and 70 ps at FF (finding R12, *situla-rob design review*); the core_clk
   port net is a tap too.
-- The SDC is read again once the tree exists (``SKIP_CTS_REPAIR_TIMING``,
-  ``POST_CTS_TCL``), and timing is repaired at SS and FF with a 10 ps hold
-  margin.
+- A branch longer than 100 um gets BUFx12 repeaters at most 100 um apart
+  (``macro_repeater_N_K``). The branches from the core_clk port to the far
+  macro row run 135 to 162 um, and without a repeater one reached 192 ps of
+  slew at SS and only 41 ps of lead at FF on the routed wires (run final).
+- The SDC is read again once the tree exists and its parasitics are
+  estimated (``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``), and timing is
+  repaired at SS and FF with a 10 ps hold margin.
+
+Every session that repairs or reports timing after the tree (the tree and
+global-route hooks, the final report, the ECO and ``make stage-timing``) reads
+the constraints after the parasitics that it times with
+(``flow/timing_setup.tcl``). The SDC picks the port reference register, the
+one nearest the mean clock arrival, when it is read, and read before the
+parasitics it picked a register 8 to 12 ps off the mean of the routed wires.
+Each session logs its choice as a ``port reference:`` line with the offset
+from the mean at each corner. The repairs ahead of detailed routing may size
+scan flops up to SDFHx4, and they time the clock-gate enables with 20 ps more
+setup uncertainty, since a gate sees its clock about 140 ps before its
+registers and the completion-port decode into the status gates read 15 ps
+slower after routing than at global route (runs/closure.rst).
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives insertion delay,
 skew, the macros' lead and the slew at every clock-tree pin at SS, TT and FF in
 both modes. It fails a pin over a clock slew limit of the SDC and, at FF, a
-macro less than 50 ps ahead of the register mean. ``make clock-report-bad``
-shows both failures on bad cases.
+macro less than 50 ps ahead of the register mean. It also fails a register
+clock pin without a clock arrival, and a register that no clock tree reaches.
+``make clock-report-bad`` and ``make clock-report-shift-bad`` show these
+failures on bad cases.
+
+In shift mode the SDC holds scan_enable at 1, which reaches the SE pin of every
+clock gate. OpenSTA passes no rising edge through an ICG whose ENA or SE is
+held at 1, because the condition of the cell's fall-only arc is then true and
+disables its unconditional arc. The report therefore moves the case value off
+the gate pins onto the other loads of the scan_enable tree and times the
+gates through their unconditional arc, as in func mode. A gate held at 1 in any
+other way is named in the report, and its registers fail.
 
 Routing
 =======
@@ -161,8 +188,9 @@ Signals on M2 to M7, clocks on M5 to M7 (``MIN_CLK_ROUTING_LAYER``). The
 global router's capacity is reduced to 0.55, 0.45 and 0.30 on M2 to M4 and
 0.15 above (``flow/grt_layers.tcl``), which moved wires off M2 and M3 and
 shortened detailed routing (runs/routed.rst, runs/global-route-2.rst).
-Timing is repaired on the global routes with 10 ps of setup and hold margin
-(``flow/grt_repair.tcl``). Detailed routing is stock and writes its markers
+Timing is repaired on the global routes with 10 ps of setup and 20 ps of
+hold margin (``flow/grt_repair.tcl``). Hold on the short scan paths reads 5 to
+8 ps less at FF on the routed wires than at global route (runs/closure.rst). Detailed routing is stock and writes its markers
 every iteration. M8 and M9 get the extraction rules' resistance for the power
 analysis (``flow/final_layers.tcl``).
 
@@ -172,26 +200,31 @@ ECO stages
 Both stages work on the routed database, with OpenRCX parasitics, and route
 only the nets of changed cells and of every cell within 1 um of one
 (``flow/eco_common.tcl``), since a changed cell also changes its neighbours'
-pin access.
+pin access. With the tree and repairs above they are a small last step.
 
 1. ``make eco-clock`` (``flow/eco_clock.tcl``) reads the final extraction at
-   FF and gives each macro clock branch that is less than ``ECO_MACRO_LEAD``
-   (60 ps) ahead of the register mean and longer than 60 um a BUFx12 repeater
-   halfway along its wire (``macro_repeater_N``). It routes, fills, writes
-   its database and only then extracts again: ``extract_parasitics`` rewrites
-   the wires of every net in the database, and a database written after it
-   broke the next detailed route (runs/eco-2.rst).
-2. ``make eco`` (``flow/eco.tcl``) loads SS, TT and FF with that extraction
-   and repairs setup with ``ECO_SETUP_MARGIN`` (5 ps) and hold with
-   ``ECO_HOLD_MARGIN`` (5 ps) at every corner, then routes and fills. It reads
-   the parasitics before the constraints, because the SDC picks the port
-   reference register (the one nearest the mean clock arrival) when it is
-   read. Read the other way round, as in the first ECO (run eco), the
-   reference lay 8 to 12 ps after the mean on the extracted wires, the
-   session read port hold about 9 ps better than sign-off, and one scan-input
-   path missed hold at sign-off.
+   FF. A macro clock branch that is less than ``ECO_MACRO_LEAD`` (60 ps) ahead
+   of the register mean and whose last wire is longer than 60 um gets a BUFx12
+   repeater halfway along it (``macro_repeater_N``), and the stage routes,
+   fills, writes its database and only then extracts again, since
+   ``extract_parasitics`` rewrites the wires of every net in the database
+   (runs/eco-2.rst). With no such branch it passes the database and its
+   extraction on unchanged.
+2. ``make eco`` repairs timing in one session a corner, as sign-off times
+   them (``flow/eco_timing.tcl``, FF, TT, then SS). Each session reads the
+   extraction and then the constraints, so that the port reference register
+   is the one sign-off picks at that corner, repairs hold with
+   ``ECO_HOLD_MARGIN`` (5 ps) and, at SS, setup with ``ECO_SETUP_MARGIN``
+   (5 ps), and legalizes with every unchanged cell locked. A last session
+   (``flow/eco_route.tcl``) globally routes, takes the wires off the changed
+   nets and routes them. When the router stops on a pin without an access
+   point (DRT-1231), the make target runs that session again from the same
+   database with the wires of every signal net over that pin's cell taken off
+   too, up to three times.
 
-The flow's final report and GDS then run on the result (variant eco).
+The flow's final report and GDS then run on the result (variant eco). The
+final report reads the extraction for each corner and then the constraints
+(``flow/final_timing.tcl``).
 
 Sign-off
 ========
@@ -202,3 +235,22 @@ then the own checks: the four-state reset simulation, the floorplan check,
 the cell report, the scan shift simulation, the clock report and its bad
 cases, and the views. The results of the last run are in runs/signoff.rst
 and runs/signoff.csv, and misses in signoff/pending.
+
+Hand-off views
+==============
+
+``make views`` (``flow/handoff.mk``) writes the views listed in *situla-rob
+integration notes*, section Hand-off views, from the ECO's database. Each
+corner's Liberty views take two sessions. The first writes the block's delays
+with the SDC's drivers, twice: with the loads of the scan outputs whose net also
+feeds logic in the block, and without any output load. The second writes a
+timing model on each set of delays, nominal, early and derated, since
+``write_timing_model`` sets the SDC's derates aside and builds its clock-to-output
+arcs from late arrivals. The late view takes its clock-to-output arcs from the
+nominal model and the early view from the early one, and both take the setup and
+hold arcs of the inputs from the derated model.
+
+``make views-check`` reads each view as the top will and compares it with the
+database that sign-off judges, and ``make views-check-bad`` shows every check
+rejecting a bad case (runs/views-check.rst). ``make pin-tables`` writes the pin
+order tables of the integration notes from ``flow/floorplan.tcl``.

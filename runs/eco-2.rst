@@ -112,7 +112,9 @@ wire                        413,936 um, 601,564 vias
 ==========================  ==============================================
 
 The clock report (``make clock-report``, part of ``make signoff``) on the
-routed database, one corner a session:
+routed database, one corner a session. The shift rows are from a second run of
+the report on the same database, after it learned to read the registers behind
+the clock gates in shift mode (see below):
 
 ===========  ==========================  ========  ==================  ============
 mode/corner  insertion min / mean / max  skew      macros ahead        worst slew,
@@ -121,17 +123,42 @@ mode/corner  insertion min / mean / max  skew      macros ahead        worst sle
 func SS      297.7 / 359.7 / 413.8       116.1     129.4 to 152.7      56.0
 func TT      209.8 / 252.3 / 292.2       82.4      91.9 to 106.0       42.2
 func FF      158.4 / 191.6 / 224.5       66.1      67.9 to 80.5        36.9
-shift SS     299.2 / 370.5 / 411.9       112.7     140.2 to 163.5      56.0
-shift TT     210.9 / 261.6 / 292.2       81.3      101.3 to 115.4      42.2
-shift FF     160.0 / 199.4 / 224.5       64.5      75.7 to 88.4        36.9
+shift SS     297.7 / 359.7 / 413.8       116.1     129.4 to 152.7      56.0
+shift TT     209.8 / 252.3 / 292.2       82.4      91.9 to 106.0       42.2
+shift FF     158.4 / 191.6 / 224.5       66.1      67.9 to 80.5        36.9
 ===========  ==========================  ========  ==================  ============
 
 In ps. The skew here is the latest late arrival less the earliest early one
 over all registers, gated branches included; sign-off's own skew figure is
-61 ps. In shift mode 4,778 of the 5,822 core_clk registers have no clock
-arrival, because OpenSTA passes no edge through a clock gate whose SE is held
-at 1, so the shift rows cover only the ungated registers. Sign-off times
-those registers itself.
+61 ps.
+
+In the first run of the report, 4,778 of the 5,822 core_clk registers and 12
+of the 43 fabric_clk registers had no clock arrival in shift mode. The shift
+SDC holds scan_enable at 1, and the case value reaches the SE pin of all 54
+clock gates through the buffers of the scan_enable tree. The ICG's Liberty
+model has a fall-only arc from CLK to GCLK whose condition (ENA or SE) is then
+true, and OpenSTA disables the cell's unconditional arc in favour of it, so
+no rising edge passes any gate. ``sta::set_cond_default_arcs_enabled`` does not
+change this. The report now moves the case value from the port onto the
+other 5,865 loads of the scan_enable tree (the SE pins of the scan flops) and
+times the gates through their unconditional arc, as in func mode. It fails a
+register clock pin without an arrival, and a register that no clock tree
+reaches. With every register read, the shift rows equal the func rows, as they
+should for one tree. ``make clock-report-shift-bad`` shows both failures: 174
+register clock pins behind ``g_payload[0].payload.write_gate`` without an
+arrival when that gate's arc is disabled (``tests/cases/clock_gate_disabled.sdc``),
+and ``ahb_regs.thread_enable[0]`` reached by no clock when its clock pin is
+moved onto an undriven net (``tests/cases/clock_register_cut.tcl``).
+
+The four-state reset check was also run on the final netlist of this run
+(``make xcheck-netlist``), with the kit's RVT cell models for RVT and LVT
+cells and the macro model of rtl/sim. With unknown and with random inputs it
+reads 0 unknown bits on every output in and after reset, over 1,391 samples
+each. scan_out is left out there, since in a netlist it shows the last flop of
+each chain. ``make xcheck-netlist-bad`` cuts the reset of
+``retire_split.flush_pending[0]`` in a copy of the netlist, and the unknown
+then reaches retire_group_done two cycles after release and flush_valid and
+the retire slots one cycle later (11,595 unknown bits).
 
 .. image:: eco-2.png
 

@@ -38,6 +38,96 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# CASE VALUES AT CLOCK GATES
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1: the condition of the cell's
+# fall-only arc is then true, which disables its unconditional arc. A port case value that reaches gate
+# pins through buffers is therefore moved onto the port's other loads, and the open gates are timed
+# through their unconditional arc, as in func mode. A gate held at 1 in any other way stays unreadable,
+# and its registers fail below.
+proc buffer_tree_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+proc held_gate_pins {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach name {ENA SE} {
+      if {[sta::pin_sim_logic_value [get_pins "[$inst getName]/$name"]] eq "1"} {
+        lappend held [$inst findITerm $name]
+      }
+    }
+  }
+  return $held
+}
+
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set ports {}
+foreach iterm [held_gate_pins $block] {
+  set port [source_port $iterm]
+  if {$port ne ""} {
+    dict set ports $port 1
+  }
+}
+set case_lines {}
+foreach port [dict keys $ports] {
+  set moved {}
+  set opened 0
+  foreach iterm [buffer_tree_loads [[$block findBTerm $port] getNet]] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {ENA SE}} {
+      incr opened
+    } else {
+      lappend moved [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  unset_case_analysis [get_ports $port]
+  if {[llength $moved]} {
+    set_case_analysis 1 $moved
+  }
+  lappend case_lines "case value 1 of $port moved to its [llength $moved] other loads, off $opened clock gate pins"
+}
+foreach iterm [held_gate_pins $block] {
+  lappend case_lines "gate [[$iterm getInst] getName] is held at 1 on [[$iterm getMTerm] getName] and passes no rising edge"
+}
+
 # CLOCK NETWORK
 proc property_or_empty {pin name} {
   if {[catch {get_property $pin $name} value] || $value eq "" || abs($value) > 1e20} {
@@ -55,6 +145,10 @@ proc pin_row {class iterm} {
 
 set out [open $::env(CLOCK_OUT) w]
 puts $out "mode $::env(CLOCK_MODE), corner $::env(CLOCK_CORNER), [file tail $::env(CLOCK_ODB)]"
+foreach line $case_lines {
+  puts $out $line
+}
+set reached {}
 foreach clock [all_clocks] {
   set clock_name [get_property $clock name]
   set limit $design_limit
@@ -109,8 +203,23 @@ foreach clock [all_clocks] {
     incr failures
     continue
   }
+  foreach row $registers {
+    set name [lindex $row 1]
+    dict set reached [string range $name 0 [string last / $name]-1] 1
+  }
   set timed [lmap row $registers {expr {[lindex $row 3] eq "" ? [continue] : $row}}]
   puts $out "\n$clock_name: [llength $registers] register clock pins, [expr {[llength $registers] - [llength $timed]}] with no clock arrival"
+  set untimed {}
+  foreach row $registers {
+    if {[lindex $row 3] eq "" || [lindex $row 4] eq ""} {
+      dict lappend untimed [lindex $row 5] [lindex $row 1]
+    }
+  }
+  dict for {gate pins} $untimed {
+    set branch [expr {$gate eq "" ? "on ungated branches" : "behind $gate"}]
+    puts $out "  FAIL [llength $pins] register clock pins $branch with no clock arrival, first [lindex $pins 0]"
+    incr failures
+  }
   if {[llength $timed]} {
     set late [lmap row $timed {lindex $row 3}]
     set early [lmap row $timed {lindex $row 4}]
@@ -173,6 +282,22 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# REGISTERS ON NO CLOCK
+set lost {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {![dict exists $reached [$inst getName]]} {
+    lappend lost [$inst getName]
+  }
+}
+puts $out "\n[expr {[dict size $reached] + [llength $lost]}] registers in the design, [llength $lost] on no clock tree"
+if {[llength $lost]} {
+  puts $out "  FAIL [llength $lost] registers are reached by no clock, first [lindex $lost 0]"
+  incr failures
+}
+
 puts $out [expr {$failures ? "\nFAIL $failures" : "\nPASS"}]
 close $out
 if {$failures} {

@@ -74,6 +74,7 @@ module reset_xcheck_tb;
 
   string inputs;
   int    seed;
+  bit    netlist;
   bit    core_checking = 1'b0;
   bit    fabric_checking = 1'b0;
   bit    core_released = 1'b0;
@@ -236,7 +237,7 @@ module reset_xcheck_tb;
       check(13, "flush_slot", flush_slot, !core_rst_n);
       check(14, "flush_cause", flush_cause, !core_rst_n);
       check(15, "flush_pc", flush_pc, !core_rst_n);
-      check(16, "scan_out", scan_out, !core_rst_n);
+      if (!netlist) check(16, "scan_out", scan_out, !core_rst_n);
     end
   end
 
@@ -252,6 +253,7 @@ module reset_xcheck_tb;
   initial begin
     if (!$value$plusargs("inputs=%s", inputs)) inputs = "unknown";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    netlist = $test$plusargs("netlist");
     if (inputs != "unknown" && inputs != "random") $fatal(1, "reset_xcheck: +inputs=%s is neither unknown nor random", inputs);
     void'($urandom(seed));
     drive_core(1'b0);
@@ -264,6 +266,8 @@ module reset_xcheck_tb;
              inputs, CORE_RESET_CYCLES, FABRIC_RESET_CYCLES, IDLE_CORE_CYCLES);
     $display("reset_xcheck: %0d output samples, %0d unknown bits in reset, %0d after release",
              samples, unknown_in_reset, unknown_after_release);
+    // In a netlist scan_out is the last flop of each chain, which holds data without a reset in functional mode.
+    if (netlist) $display("reset_xcheck: netlist, scan_out not judged");
     if (unknown_in_reset + unknown_after_release > 0) $fatal(1, "reset_xcheck: FAIL");
     $display("reset_xcheck: PASS");
     $finish;
