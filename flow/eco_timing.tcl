@@ -47,7 +47,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+# Slew and capacitance bind at SS too: in run rebuild one NAND2x1 drove seven
+# loads with 349 ps of slew against the 320 ps limit on the routed wires.
 if {$corner eq "slow"} {
+  repair_design -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
