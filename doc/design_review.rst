@@ -172,7 +172,10 @@ they stay in the table as weaknesses of the bench.
        g_payload[1].payload.tags_high hung on a 160 um branch from the clock
        port. The ECO's clock stage put repeaters on the four long branches,
        and on run eco-2 the macros are 67.9 to 80.5 ps ahead at FF in both
-       modes. Hold passes at every corner.
+       modes. Hold passes at every corner. The tree stage now puts repeaters
+       on branches over 100 um, and in run rebuild-1 the routed macros are
+       62.5 to 96.2 ps ahead at FF with no ECO repeater (*Closure at the
+       cause*).
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the

@@ -22,18 +22,19 @@ stage           make target                        own scripts
 synthesis       ``make synth``                     ``flow/config.mk``, ``flow/synth_clock_gate.tcl``, ``flow/remove_slvt.py``
 floorplan       ``make floorplan``                 ``flow/outline.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``
 placement       ``make place``                     ``flow/scan_stitch.tcl``, ``flow/connect_supplies.tcl``
-clock tree      ``make cts``                       ``flow/layout.mk``, ``flow/cts_setup.tcl``, ``flow/cts_repair.tcl``
+clock tree      ``make cts``                       ``flow/layout.mk``, ``flow/cts_setup.tcl``, ``flow/cts_repair.tcl``, ``flow/timing_setup.tcl``
 global route    ``make grt``                       ``flow/route.mk``, ``flow/grt_layers.tcl``, ``flow/grt_repair.tcl``
 detailed route  ``make route``                     stock, with markers written every iteration
-final, GDS      ``make final``                     ``flow/final_layers.tcl``
-ECO             ``make eco-clock``, ``make eco``   ``flow/eco_common.tcl``, ``flow/eco_clock.tcl``, ``flow/eco.tcl``
+final, GDS      ``make final``                     ``flow/final_layers.tcl``, ``flow/final_timing.tcl``
+ECO             ``make eco-clock``, ``make eco``   ``flow/eco_common.tcl``, ``flow/eco_clock.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_route.tcl``
 views           ``make views``                     ``flow/handoff.mk``, ``scripts/write_views.tcl``, ``scripts/derate_sdf.py``, ``scripts/merge_view.py``
 sign-off        ``make signoff``                   ``signoff/situla_rob.toml`` and the own checks
 ==============  =================================  ==========================================
 
-A full build from a clean checkout to the ECO's GDS takes about 2 hours
-40 minutes on 8 cores, most of it in the three detailed routes (runs final and
-eco-2), and ``make signoff`` about 20 minutes more.
+A full build from a clean checkout to the ECO's GDS took about 2 hours
+30 minutes on 8 cores in run rebuild-1, most of it in the two detailed routes,
+and ``make signoff`` adds about 12 minutes for the sign-off command and the
+own checks after it (runs/rebuild.rst).
 
 Constraints
 ===========

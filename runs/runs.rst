@@ -8,27 +8,30 @@ cells and nets and 10% on the macros. Figures before detailed routing rest on th
 flow's parasitic estimates. The macro has only a typical view, so every figure
 that passes through a macro is an estimate.
 
-=================  ======  =============  ==========  ===================  ========  =========  ==================
-run                stage   setup WNS      setup TNS   hold WNS             overflow  DRC        cell area (total)
-=================  ======  =============  ==========  ===================  ========  =========  ==================
-place-64           place   +61.2          0           (ideal clocks)       n/a       n/a        18,778 um2 die
-trial-60           place   +75.1          0           (ideal clocks)       n/a       n/a        18,586 um2 die
-trial-61           place   +92.9          0           (ideal clocks)       n/a       n/a        18,562 um2 die
-first-placement    place   +38.4          0           (ideal clocks)       n/a       n/a        9,081 um2
-trial-stock-cts    cts     failed         n/a         -554 (RSZ-0060)      n/a       n/a        n/a
-clock-tree         cts     -48.1          -48.1       +9.2 SS, +9.9 FF     n/a       n/a        9,592 um2
-global-route       grt     -54.6          -1,821.7    -61.1 FF             0         n/a        9,665 um2
-routed             route   not reached    n/a         n/a                  n/a       6,329 (i2) n/a
-clock-tree-2       cts     +2.9           0           +9.8 (flow)          n/a       n/a        9,190 um2
-global-route-2     grt     -31.6          -394.7      -3.5                 0         n/a        9,464 um2
-routed-2           final   -32.3          -524.4      -0.7                 0         0 router   9,464 um2
-first-routed       signoff -30.7          -511.7      -0.04 FF             0         135 M6.W.2 6,558 um2 cells
-final              signoff -3.8           -3.8        +0.3 FF              0         0, drc ok  6,583 um2 cells
-eco                signoff +6.8           0           -1.0 TT              0         0, drc ok  6,583 um2 cells
-eco-2-try1        eco     +5.4 (flow)    0           +10.0 (flow)         n/a       1.4M (i0)  n/a
-eco-2-try2        eco     +5.4 (flow)    0           +5.6 (flow)          n/a       2.0M (i0)  n/a
-eco-2              signoff +4.9           0           +5.4 FF              0         0, drc ok  6,584 um2 cells
-=================  ======  =============  ==========  ===================  ========  =========  ==================
+===============  =============  ===========  =========  ================  ==========================  ===============  =================
+run              stage          setup WNS    setup TNS  hold WNS          overflow                    DRC              cell area (total)
+===============  =============  ===========  =========  ================  ==========================  ===============  =================
+place-64         place          +61.2        0          (ideal clocks)    n/a                         n/a              18,778 um2 die
+trial-60         place          +75.1        0          (ideal clocks)    n/a                         n/a              18,586 um2 die
+trial-61         place          +92.9        0          (ideal clocks)    n/a                         n/a              18,562 um2 die
+first-placement  place          +38.4        0          (ideal clocks)    n/a                         n/a              9,081 um2
+trial-stock-cts  cts            failed       n/a        -554 (RSZ-0060)   n/a                         n/a              n/a
+clock-tree       cts            -48.1        -48.1      +9.2 SS, +9.9 FF  n/a                         n/a              9,592 um2
+global-route     grt            -54.6        -1,821.7   -61.1 FF          0                           n/a              9,665 um2
+routed           route          not reached  n/a        n/a               n/a                         6,329 (i2) n/a
+clock-tree-2     cts            +2.9         0          +9.8 (flow)       n/a                         n/a              9,190 um2
+global-route-2   grt            -31.6        -394.7     -3.5              0                           n/a              9,464 um2
+routed-2         final          -32.3        -524.4     -0.7              0                           0 router         9,464 um2
+first-routed     signoff -30.7  -511.7       -0.04 FF   0                 135 M6.W.2 6,558 um2 cells
+final            signoff -3.8   -3.8         +0.3 FF    0                 0, drc ok                   6,583 um2 cells
+eco              signoff +6.8   0            -1.0 TT    0                 0, drc ok                   6,583 um2 cells
+eco-2-try1       eco            +5.4 (flow)  0          +10.0 (flow)      n/a                         1.4M (i0)        n/a
+eco-2-try2       eco            +5.4 (flow)  0          +5.6 (flow)       n/a                         2.0M (i0)        n/a
+eco-2            signoff +4.9   0            +5.4 FF    0                 0, drc ok                   6,584 um2 cells
+closure-trial    route          +9.8 (flow)  0          -4.9 SS (flow)    0                           0 router         9,396 um2
+rebuild-1        signoff +18.0  0            +7.4 FF    0                 0, drc ok                   6,662 um2 cells
+rebuild-2        signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
+===============  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
@@ -44,3 +47,13 @@ and their cell area is sign-off's, which leaves out taps and fill. The
 first-routed and final rows are the runs of commits ac951c9 and 0790d0d, the
 eco row that of commit 394421f, and the eco-2 row that of the commit that
 records it (the ECO of run final in two stages).
+
+closure.rst records closure-trial and the four classes of violation that the
+flow now closes where they arise. closure-trial is the tree and global-route
+stages of commit 869c30c on run final's placement, with repeaters every 80 um
+and a 10 ps hold margin at global route, routed and given to the new ECO,
+whose 97 hold buffers did not route (DRT-1231 on three pins in turn).
+rebuild.rst records rebuild-1, ``make signoff`` from a clean checkout of
+commit 869c30c (its ECO recipe mended and resumed at 9a965a8), which failed
+only the slew check, and rebuild-2, the ECO of commit dbe8ff3 and sign-off on
+rebuild-1's routed database.

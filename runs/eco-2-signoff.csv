@@ -1,0 +1,19 @@
+name,figure,value
+situla_rob,bench_cycles,5098
+situla_rob,bench_head_latency_cycles,5
+situla_rob,bench_steady_from_ns,1242.3
+situla_rob,bench_steady_to_ns,5952.1
+situla_rob,bench_sustained_uops_per_cycle,4
+situla_rob,cell_area_um2,6584.04
+situla_rob,core_area_um2,17087.5
+situla_rob,die_area_um2,18266.7
+situla_rob,excepted_endpoints,100
+situla_rob,exceptions,14
+situla_rob,hold_slack_ns,0.00541
+situla_rob,max_delays_ns,15.058
+situla_rob,period_ns,1.176
+situla_rob,power_mw,98.1935
+situla_rob,setup_slack_ns,0.004941
+situla_rob,synth_cells,46771
+situla_rob,timed_endpoints,25966
+situla_rob,wire_length_um,413936

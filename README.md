@@ -12,10 +12,20 @@ file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
 Status: **signed off.** `make signoff` on run eco-2 reads
-`SIGNOFF PASS situla_rob: 29 passed` (runs/eco-2.rst, runs/signoff.csv), with
-every own check passing and signoff/pending empty. The design is routed to
-GDS, and run eco-2, the scripted ECO of the routed database in two stages, is
-the design of record. The RTL is frozen at commit 2499d1a.
+`SIGNOFF PASS situla_rob: 29 passed` (runs/eco-2.rst), and run eco-2, the
+scripted ECO of the routed database, stays the design of record. The RTL is
+frozen at commit 2499d1a. The flow now closes where the violations arise
+(runs/closure.rst): a rebuild from a clean checkout (run rebuild-1, commit
+869c30c, runs/rebuild.rst) routed to 0 markers within 2.4 ps of closure
+before its ECO, which changed four cells, and it reads better than eco-2 in
+every timing figure (+18.0 ps setup at SS, +7.4 ps hold at FF). Sign-off
+failed it on one slew check, 349 ps against 320 ps on one net, which the ECO
+now repairs (commit dbe8ff3). Run rebuild-2, that ECO on rebuild-1's routed
+database, reads `SIGNOFF PASS situla_rob: 29 passed` with +17.9 ps setup at
+SS and +7.5 ps hold at FF (runs/signoff.csv). It replaces eco-2 as the design
+of record once its own checks pass: they had not finished when this was
+written, and on rebuild-1 the Liberty view check missed its 5 ps tolerance
+by 0.3 ps.
 
 ## Targets and results
 
@@ -57,36 +67,59 @@ Closed:
 - Specification, interface, review table and integration notes (doc/), the
   Python reference model (model/), the RTL (rtl/) and a testbench of twelve
   runs written from the interface (tb/). Bench, coverage (in CI) and mutants
-  pass (28 of 30 and 18 of 20 caught; the survivors change nothing at the
-  ports under legal inputs).
+  pass (28 of 30 and 18 of 20 caught). The lines of the surviving mutants are
+  settled by SBY proofs (`make mutant-proofs`, findings M1 to M3 in
+  doc/design_review.rst), two of which rest on a stated assumption.
 - The flow from RTL to GDS with our own floorplan, pin order, power grid, scan
-  swap and stitching, clock-tree hooks, timing repair on global routes, the
-  two ECO stages and the hand-off views (`make views`: GDS, LEF, Liberty at
-  SS, TT and FF, netlist, SPEF, SDC). doc/physical.rst describes them.
+  swap and stitching, clock-tree hooks with repeated macro branches, timing
+  repair on global routes with the constraints read after the parasitics,
+  the two ECO stages (one session a corner) and the hand-off views.
+  doc/physical.rst describes them.
 - Sign-off run eco-2: SIGNOFF PASS, 29 checks, among them slack, drc, lvs,
   routing, ir, power, clocks, electrical, gatesim, equiv, rtl, crossings and
   structure.
-- Own checks on the final database: scan shift through all 17 chains, the
-  four-state reset simulation, the cell report, the starting utilization and
-  the clock report at SS, TT and FF in both modes with the macro lead of
-  finding R12 at FF, each seen to fail on a bad case in tests/cases/.
+- Own checks, each seen to fail on a bad case in tests/cases/: scan shift
+  through all 17 chains, the four-state reset simulation on the RTL and on the
+  final netlist with the kit's cell models, the cell report, the starting
+  utilization, the clock report at SS, TT and FF in both modes (every
+  register, and the macro lead of finding R12 at FF), and the view checks
+  (`make views-check`: LEF read into a top, Liberty late and early views
+  within 4.5 ps of the block at every port group and corner, netlist, SPEF
+  and SDC, runs/views-check.rst). `make signoff` runs all of them.
 
 Open:
-- signoff/pending is empty: no sign-off check misses.
-- Hold at FF is +5.4 ps in the block alone. A flat timing run of the top can
-  read hold inside the block a few ps worse, and the Liberty views have not
-  been read back into a top-level run.
-- The tree stage reads the SDC before it estimates parasitics, so the flow's
-  repairs before the ECO aim at a port reference chosen on other arrivals
-  (runs/eco-2.rst). The ECO and sign-off choose their own.
-- The clock report's shift-mode rows cover only the ungated registers, since
-  OpenSTA passes no edge through a clock gate whose SE is held at 1.
-- Weaknesses listed in runs/signoff.rst and doc/interface.rst: a repeated
-  faulting completion that breaks the execution rule can displace a younger
-  held fault; SYNC_BUSY can read 0 for about three fabric cycles after
-  core_rst_n is asserted; the scan simulation runs clocks in phase and proves
-  no clock purity; the reset check relies on Icarus, which resolves an unknown
-  condition to its else branch.
+- The rebuilt flow passes sign-off in run rebuild-2, but neither rebuild is
+  one uninterrupted `make signoff` from an empty build folder at one commit:
+  rebuild-1 was resumed after a fault of the ECO recipe, and rebuild-2 reran
+  the ECO on rebuild-1's routed database (runs/rebuild.rst). The own checks
+  of rebuild-2 had not finished when this was written.
+- `make views-check` fails on rebuild-1: every port group at SS reads 5.3 ps
+  better through the Liberty view than in the block, against a 5 ps
+  tolerance (4.5 ps on eco-2). The cause is not found.
+- In the rebuilt flow the longest macro branch without a repeater (73 um)
+  has 71.2 ps of clock slew at SS, above the 56 ps of the register leaves.
+- The completion-port registers are sized only by the repairs. The flow's
+  worst path before the ECO is still their decode into a status row
+  (-2.2 ps at SS), which the ECO closes by sizing one of them up.
+- The 20 ps hold margin at global route raised the hold buffers from 4,013
+  to 5,056.
+- An ECO of about 100 hold buffers did not route in closure-trial: the
+  router stopped on a pin without an access point in each of three tries,
+  each time on another pin (runs/closure.rst).
+- Hold at FF is +5.4 ps in eco-2 (+7.4 ps in rebuild-1) in the block alone.
+  A flat timing run of the top can read hold inside the block a few ps worse.
+- The Liberty views read up to 4.5 ps optimistic at input setup and output
+  hold, cannot carry the two reset bounds with -ignore_clock_latency, and the
+  SDC views source /opt/signoff/sdc.tcl (doc/integration.rst).
+- Weaknesses listed in runs/signoff.rst, doc/interface.rst and
+  doc/design_review.rst: a repeated faulting completion that breaks the
+  execution rule can displace a younger held fault; SYNC_BUSY can read 0 for
+  about three fabric cycles after core_rst_n is asserted; the scan
+  simulation runs clocks in phase and proves no clock purity; the RTL reset
+  check relies on Icarus, which resolves an unknown condition to its else
+  branch, and in the netlist check the macro model does the same with an
+  unknown enable; two mutant proofs assume, without proof, that the dispatch
+  partition-full flag agrees with the groups a thread holds.
 
 ## Building and testing
 
@@ -100,18 +133,21 @@ and the early sign-off run.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | synthesis without SLVT; outline, macros, pins, grid, scan swap; placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with own hooks, global route with timing repair, detailed route, GDS |
-| `make eco-clock`, `make eco` | on the routed database: repeaters on slow macro clock branches, then setup and hold repair at SS, TT and FF, routing of the changed nets, final report and GDS (variant eco) |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
+| `make eco-clock`, `make eco` | on the routed database: repeaters on macro clock branches still short of their lead (none in rebuild-1), then hold repair at FF, TT and SS and slew and setup repair at SS, one session a corner, routing of the changed nets, final report and GDS (variant eco) |
+| `make views` | GDS, LEF, Liberty late and early views per corner, netlist, SPEF and SDC in build/views |
+| `make views-check`, `make views-check-bad` | each view read as the top reads it and held to the database that sign-off judges, and each check against its bad case |
 | `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
 | `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
 | `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database); each has a `-bad` twin that must fail |
+| `make xcheck-netlist`, `make clock-report-shift-bad`, `make mutant-proofs` | the reset check on a gate netlist (XCHECK_NETLIST, the final one by default), the shift-mode bad cases of the clock report, and the proofs of the survivor lines; each with a `-bad` twin except the clock report's |
 
 Stages rerun when the content of their inputs changes, and always with
 FLOW_CORES=8 (the thread count is part of each stage's key). The build folder
-is build/ and is not kept in the repository. A full build to the ECO's GDS
-takes about 2 hours 40 minutes on 8 cores: 78 minutes to the routed GDS of
-run final, then 36 and 41 minutes for the two ECO stages, most of each in
-detailed routing. `make signoff` adds about 20 minutes.
+is build/ and is not kept in the repository. A build from a clean checkout to
+the ECO's GDS took about 2 hours 30 minutes on 8 cores in run rebuild-1, most
+of it in the two detailed routes, and the sign-off command about 12 minutes;
+the own checks of `make signoff` add about 30 minutes, most of it the mutant
+proofs and the views.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
 flow scripts with OpenROAD, OpenRCX and Yosys, KLayout, Verilator, Icarus
