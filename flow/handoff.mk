@@ -37,7 +37,7 @@ views: $(VIEW_RESULTS)/6_final.gds
 		$(FLOW_PYTHON) scripts/merge_view.py $${model}_nominal.lib $${model}_derated.lib $(VIEWS)/situla_rob_$$corner.lib \
 			--isolated $${model}_isolated_nominal.lib --shared $$delays.shared || exit 1; \
 		$(FLOW_PYTHON) scripts/merge_view.py $${model}_early.lib $${model}_derated.lib $(VIEWS)/situla_rob_$${corner}_early.lib \
-			--isolated $${model}_isolated_early.lib --shared $$delays.shared || exit 1; \
+			--isolated $${model}_isolated_early.lib --shared $$delays.shared --capacitance $$delays.caps || exit 1; \
 		rm -f $$delays*.sdf; \
 	done
 	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef \

@@ -66,6 +66,12 @@ if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
     fail(f"{netlist} is not one flat module")
 
 # COUNT
+# Each standard cell is counted by its threshold flavour, by its master without the
+# flavour, and by its kind, named from the start of the master.
+KINDS = (("flip-flop", ("SDF", "DFF", "DHL", "DLL", "SDFL", "ASYNC_DFF")), ("clock gate", ("ICG",)),
+         ("buffer", ("BUF", "HB")), ("inverter", ("INV",)), ("tie", ("TIE",)))
+masters = collections.Counter()
+kinds = collections.Counter()
 flavours = collections.Counter()
 physical = collections.Counter()
 macros = collections.Counter()
@@ -81,6 +87,9 @@ for cell in INSTANCE.findall(text):
     else:
         flavour = FLAVOURS[match.group(2)]
         flavours[flavour] += 1
+        masters[(match.group(1), flavour)] += 1
+        kind = next((name for name, starts in KINDS if match.group(1).startswith(starts)), "logic")
+        kinds[(kind, flavour)] += 1
         if flavour == "SLVT":
             slvt[cell] += 1
 cells = sum(flavours.values())
@@ -96,6 +105,17 @@ print(f"{'threshold':10} {'cells':>8} {'share':>7}")
 for flavour in ("RVT", "LVT", "SLVT", "SRAM"):
     print(f"{flavour:10} {flavours[flavour]:>8} {flavours[flavour] / cells:>7.1%}")
 print(f"{'total':10} {cells:>8}")
+print()
+print(f"{'kind':12} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'total':>7}")
+for kind in [name for name, _ in KINDS] + ["logic"]:
+    row = [kinds[(kind, flavour)] for flavour in ("RVT", "LVT", "SLVT")]
+    print(f"{kind:12} {row[0]:>7} {row[1]:>7} {row[2]:>7} {sum(row):>7}")
+print()
+print(f"{'master':24} {'RVT':>7} {'LVT':>7} {'SLVT':>7}")
+for master in sorted({name for name, _ in masters}, key=lambda name: (-sum(masters[(name, f)] for f in FLAVOURS.values()), name)):
+    row = [masters[(master, flavour)] for flavour in ("RVT", "LVT", "SLVT")]
+    print(f"{master:24} {row[0]:>7} {row[1]:>7} {row[2]:>7}")
+print()
 excluded = ", ".join(f"{count} {name}" for name, count in sorted((physical + macros).items()))
 print(f"Taps, fill and macros are not counted: {excluded or 'none found'}.")
 

@@ -8,6 +8,8 @@ parser.add_argument("inputs", help="timing model on derated delays, for the setu
 parser.add_argument("output")
 parser.add_argument("--isolated", help="timing model on delays without any output load")
 parser.add_argument("--shared", help="outputs whose net also drives cells in the block, one a line")
+parser.add_argument("--capacitance", help="early capacitance of the input ports (port, early, late), "
+                    "for a view that serves hold")
 args = parser.parse_args()
 
 PIN = re.compile(r'^    pin\("([^"]+)"\) \{$')
@@ -75,9 +77,44 @@ for parts in zip(*models):
         merged.append(text)
 if inputs == 0:
     sys.exit("merge_view: no input pin with setup or hold arcs")
+
+# EARLY CAPACITANCE
+# The model gives each input pin its net's late capacitance. A view read as the
+# min library gives the top's driver the early one, as the block's own hold
+# timing does. Every listed port must be an input pin of the model with one
+# capacitance, and every input pin with a load must be listed.
+changed = 0
+if args.capacitance:
+    early = {}
+    for line in open(args.capacitance):
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"merge_view: unread line in {args.capacitance}: {line.strip()}")
+        early[fields[0]] = (float(fields[1]), float(fields[2]))
+    if not early:
+        sys.exit(f"merge_view: no port in {args.capacitance}")
+    pins = {}
+    for index, text in enumerate(merged):
+        match = PIN.match(text.split("\n")[0])
+        if match and "direction : input;" in text:
+            pins[match.group(1)] = index
+    for name, (low, high) in sorted(early.items()):
+        if name not in pins:
+            sys.exit(f"merge_view: {name} of {args.capacitance} is no input pin of the model")
+        text = merged[pins[name]]
+        found = re.findall(r"^      capacitance : ([0-9.]+);$", text, re.M)
+        if len(found) != 1:
+            sys.exit(f"merge_view: pin {name} has {len(found)} capacitance lines")
+        if abs(float(found[0]) - high) > 0.01 * high + 0.01:
+            sys.exit(f"merge_view: pin {name} has {found[0]} fF in the model and {high} fF late in the block")
+        merged[pins[name]] = re.sub(r"^      capacitance : [0-9.]+;$", f"      capacitance : {low:.4f};", text, flags=re.M)
+        changed += 1
+    unlisted = [name for name, index in pins.items() if name not in early and "timing()" in merged[index]]
+    if unlisted:
+        sys.exit(f"merge_view: input pins with arcs but no early capacitance: {' '.join(sorted(unlisted)[:5])}")
 if isolated != len(shared):
     sys.exit(f"merge_view: {len(shared) - isolated} shared outputs are no output pins of the model")
 with open(args.output, "w") as handle:
     handle.write("\n".join(merged))
 print(f"merge_view: {inputs} input pins with derated setup and hold, {isolated} shared outputs "
-      f"from the isolated model, in {args.output}")
+      f"from the isolated model, {changed} input pins with their early capacitance, in {args.output}")

@@ -50,6 +50,32 @@ if {$::env(VIEW) eq "delays"} {
   }
   close $handle
 
+  # The pins of the kit's cells have a smaller capacitance for early timing than
+  # for late, so an input port's net loads its driver less in hold analysis. The
+  # timing model gives each pin the late capacitance, and the early view takes
+  # the early one from this list.
+  set handle [open $::env(VIEW_OUT).caps w]
+  set counted 0
+  foreach port [all_inputs] {
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $port]
+    set report [sta::redirect_string_end]
+    if {[string match "*Number of loads: 0*" $report]} {
+      continue
+    }
+    if {![regexp -line {^\s*Total capacitance: ([0-9.]+)-([0-9.]+)} $report -> early late]} {
+      puts "views: no total capacitance for [get_full_name $port]\n$report"
+      exit 1
+    }
+    puts $handle [join [list [get_full_name $port] $early $late] "\t"]
+    incr counted
+  }
+  close $handle
+  if {$counted == 0} {
+    puts "views: no input port with a load"
+    exit 1
+  }
+
   # The SPEF is read again after each change of the loads. A net keeps the reduced
   # parasitics of its first timing, with the loads of that time, and set_load alone
   # does not renew them.
@@ -65,7 +91,8 @@ if {$::env(VIEW) eq "delays"} {
   }
   write_sdf -digits 4 $::env(VIEW_OUT)_isolated.sdf
   puts "views: wrote $::env(VIEW_OUT).sdf and $::env(VIEW_OUT)_isolated.sdf,\
-    [llength $shared] outputs share their net with cells in the block"
+    [llength $shared] outputs share their net with cells in the block, early and late\
+    capacitance of $counted input ports"
   exit
 }
 
