@@ -153,8 +153,9 @@ they stay in the table as weaknesses of the bench.
        +38.4 ps, TNS 0, exception compare 142 ps of slack), in *First
        placement at 1176 ps*. Sign-off on the routed design (runs final and
        eco, in *Sign-off*): setup -3.8 ps on one clock-gate enable before
-       the ECO and +6.8 ps at SS after it. Run eco-2, the design of record
-       (*ECO, second round*): +4.9 ps at SS, TNS 0.
+       the ECO and +6.8 ps at SS after it. Run eco-2 (*ECO, second round*):
+       +4.9 ps at SS, TNS 0. Run release, the design of record (*Release
+       run*): +17.9 ps at SS, TNS 0.
    * - R12
      - A 50 ps early macro clock at SS shrinks to about 26 ps at FF against
        the macros' 50 ps hold, which leaves hold repair to buffer most of the
@@ -175,7 +176,8 @@ they stay in the table as weaknesses of the bench.
        modes. Hold passes at every corner. The tree stage now puts repeaters
        on branches over 100 um, and in run rebuild-1 the routed macros are
        62.5 to 96.2 ps ahead at FF with no ECO repeater (*Closure at the
-       cause*).
+       cause*). In run release, the design of record, the clock report reads
+       62.7 to 96.6 ps at FF in both modes (*Release run*).
    * - R13
      - An outline sized from the DFFHQN netlist grows by about 440 um2 when
        the flops become SDFH, and the taps add about 100 um2, which raised the

@@ -6,8 +6,8 @@ situla-rob is hardened as one flat block, and every core of the processor
 contains one. Rename and the execution clusters sit against its west edge, the
 architectural map, the free list and the front end lie to the east, and the AHB
 fabric reaches it from the north. The figures below come from the routed
-design of run eco-2 (61 groups a thread, 1176 ps), recorded in *ECO, second
-round*.
+design of run release, release 1.0 (61 groups a thread, 1176 ps), recorded in
+*Release run*.
 
 
 Outline and pins
@@ -89,7 +89,7 @@ handshake crosses. Its request and acknowledge pass two-flop synchronizers,
 and the data from its holding register is held to one core_clk period by a
 maximum delay. In shift mode both clocks run at 10 ns from separate sources.
 The block has its own clock tree, with each macro on an early branch of its
-own, 68 to 81 ps ahead of the register mean at FF.
+own, 62.7 to 96.6 ps ahead of the register mean at FF.
 
 Both resets are active low and synchronous. Each must be asserted and released
 on an edge of its own clock by a synchronizer outside the block, because the
@@ -156,6 +156,32 @@ The minimum input and output delays are 0. We assume every input is driven by
 a BUFx2_ASAP7_75t_R, each clock by a BUFx4_ASAP7_75t_R, and a load of 3 fF on
 every output. A driver that is weaker, or a longer wire, comes out of the
 budgets above.
+
+
+What the top must hold
+======================
+
+- **Clock arrival.** The budgets count from the mean clock arrival at the
+  block's registers. From the core_clk pin that mean is 364.9 ps at SS (301.9 to 422.2), 255.5 ps at TT (211.0 to 298.6) and 194.0 ps at FF (159.0 to 229.7), and from
+  the fabric_clk pin 147.9 ps at SS (131.6 to 176.9), 103.3 ps at TT (92.2 to 122.9) and 77.8 ps at FF (69.6 to 92.0) (clock report of run release, func mode,
+  minimum to maximum register in brackets). The top brings core_clk to the pin
+  so that this mean lines up with the clock of the registers that drive and
+  receive the block's ports, or it moves the difference into the budgets. The
+  Liberty views carry the same latency in their clock-tree arcs.
+- **Port budgets.** The delays of *Port budgets*, in both modes, with minimum
+  input and output delays of 0 from the same mean arrival: an input may not
+  change before the block's registers see the clock edge, and an output may be
+  read from the edge on.
+- **Hold margin.** The worst hold slack inside the block is +7.5 ps at FF, +13.4 ps at TT and +20.1 ps at SS (run
+  release, sign-off's timing with the 8 ps hold uncertainty). A flat timing run
+  of a top with the block's netlist and SPEF can read hold inside the block a
+  few ps worse than the block alone, since the top's own clock tree and
+  drivers differ from the block's SDC, so the top times the block flat at FF
+  rather than relying on that margin.
+- **Scan shift mode.** test_mode and scan_enable are 1, both clocks run at
+  10 ns from separate sources, and each chain's scan_in and scan_out have 4.0 ns
+  of their chain's clock. In functional mode both controls are 0. Each is held
+  constant within a mode, as *Scan* says.
 
 
 Scan
@@ -238,11 +264,15 @@ library and the early one as the min library::
 
 Both views' clock-to-output arcs are nominal, so the top must derate the block's
 cell delays as it derates its own cells (5% early and late), and must not
-derate its timing checks. The budgets of *Port budgets* then give the same port
-slack through the views as in the block, within 4.5 ps on every port at SS, TT
-and FF. What is left reads up to 4.5 ps optimistic, for setup at the inputs and
-hold at the outputs. It comes from the ports' own nets, mostly the clock port's,
-which the views give the top's driving cell as one lumped capacitance. The top
+derate its timing checks. The kit's cells have a smaller pin capacitance for
+early timing than for late (0.812 against 1.121 fF at a BUFx12 input), so the
+late view gives each input pin its net's late capacitance and the early view
+the early one, as the block's own timing does (17.7 and 15.3 fF on core_clk).
+The budgets of *Port budgets* then give the same port slack through the views
+as in the block, within 3.0 ps on every port at SS, TT and FF
+(runs/views-check.rst). What is left comes from the ports' own nets, mostly the
+clock port's, which the views give the top's driving cell as one lumped
+capacitance, where the block times its driver into the resistive net. The top
 must keep that much in its own margins on paths through the block's ports.
 
 Two ports depend on the load of another port. flush_pc[43] is timed through the
@@ -264,7 +294,7 @@ loose (184 ps at FF for fabric_rst_n). The top holds them as follows:
 - It delivers each reset within its budget of *Port budgets*, as for every other
   input.
 - The block's share of each bound, 1176 ps from the pin, is signed off in the
-  block and met with at least 474 ps to spare at every corner.
+  block and met with at least 475 ps to spare at every corner.
 
 A flat timing run with the netlist and SPEF views and the block's SDC applies
 both bounds as written.

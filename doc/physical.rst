@@ -5,8 +5,9 @@ situla-rob physical design
 This note is the hand-off of the layout: the constraints, the floorplan, the
 power grid, scan, the clock tree, routing, the ECO stages and how sign-off
 judges the result. Each part names the script that does it and the run record
-(runs/) that shows its figures. The design of record is run eco-2 (*Sign-off*,
-runs/signoff.rst); figures from other runs say so.
+(runs/) that shows its figures. The design of record is run release, release
+1.0 (*Release 1.0*, runs/release.rst), built by one ``make signoff`` from a
+clean checkout; figures from other runs say so.
 
 Flow and stages
 ===============
@@ -31,10 +32,11 @@ views           ``make views``                     ``flow/handoff.mk``, ``script
 sign-off        ``make signoff``                   ``signoff/situla_rob.toml`` and the own checks
 ==============  =================================  ==========================================
 
-A full build from a clean checkout to the ECO's GDS took about 2 hours
-30 minutes on 8 cores in run rebuild-1, most of it in the two detailed routes,
-and ``make signoff`` adds about 12 minutes for the sign-off command and the
-own checks after it (runs/rebuild.rst).
+A full build from a clean checkout to the ECO's GDS took 2 hours 9 minutes
+on 8 cores in run release, most of it in the two detailed routes (59 and 34
+minutes, 20.8 GB at the peak), and ``make signoff`` adds 10 minutes for the
+sign-off command and 31 minutes for the own checks after it
+(runs/release.rst).
 
 Constraints
 ===========
@@ -234,8 +236,9 @@ Sign-off
 ``signoff run signoff/situla_rob.toml`` on it, in both modes at SS, TT and FF,
 then the own checks: the four-state reset simulation, the floorplan check,
 the cell report, the scan shift simulation, the clock report and its bad
-cases, and the views. The results of the last run are in runs/signoff.rst
-and runs/signoff.csv, and misses in signoff/pending.
+cases, the netlist four-state check, the mutant proofs, and the views with
+their checks. The results of the design of record are in runs/release.rst and
+runs/signoff.csv; signoff/pending is empty.
 
 Hand-off views
 ==============
@@ -249,7 +252,9 @@ timing model on each set of delays, nominal, early and derated, since
 ``write_timing_model`` sets the SDC's derates aside and builds its clock-to-output
 arcs from late arrivals. The late view takes its clock-to-output arcs from the
 nominal model and the early view from the early one, and both take the setup and
-hold arcs of the inputs from the derated model.
+hold arcs of the inputs from the derated model. The kit's pins have a
+capacitance range, and the early view gives each input pin its net's early
+capacitance, which the delays session lists, where the model writes the late one.
 
 ``make views-check`` reads each view as the top will and compares it with the
 database that sign-off judges, and ``make views-check-bad`` shows every check

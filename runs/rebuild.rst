@@ -146,3 +146,7 @@ Not run or not checked
   started from rebuild-1's routed database.
 - The runtimes of detailed routing and of the ECO route are inflated: a trial
   ECO route ran beside them on the same 15 cores.
+
+Run release (runs/release.rst) is that uninterrupted run: ``make signoff``
+from an empty folder at commit 663561a, which gave rebuild-2's databases and
+figures again and passed every own check.

@@ -31,13 +31,15 @@ eco-2            signoff +4.9   0            +5.4 FF    0                 0, drc
 closure-trial    route          +9.8 (flow)  0          -4.9 SS (flow)    0                           0 router         9,396 um2
 rebuild-1        signoff +18.0  0            +7.4 FF    0                 0, drc ok                   6,662 um2 cells
 rebuild-2        signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
+release          signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
 ===============  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
 clock-tree-2.rst, global-route-2.rst, routed-2.rst, signoff-first-routed.rst
 (first-routed), power-grid.rst, signoff.rst (final, eco) and eco-2.rst
-(eco-2 and its two stopped tries, eco-2 the design of record). The eco-2-try
+(eco-2 and its two stopped tries, eco-2 the design of record until run
+release). The eco-2-try
 rows give the ECO session's own figures after repair; both detailed routes
 stopped on broken nets after their first iteration, with 1,445,836 and
 1,980,144 markers. The routed row gives
@@ -57,3 +59,10 @@ rebuild.rst records rebuild-1, ``make signoff`` from a clean checkout of
 commit 869c30c (its ECO recipe mended and resumed at 9a965a8), which failed
 only the slew check, and rebuild-2, the ECO of commit dbe8ff3 and sign-off on
 rebuild-1's routed database.
+
+release.rst records run release, the design of record and release 1.0:
+``make signoff`` from a clean checkout of commit 663561a with an empty build
+folder, in one run, and ``signoff run --release`` on its build. Its flow and
+ECO are those of rebuild-2, and its figures equal rebuild-2's.
+cell-report.rst is the cell report of its final database, and views-check.rst
+the view checks of its views.

@@ -5,8 +5,9 @@ Run final is the flow of commit 0790d0d (RTL of commit 2499d1a) from synthesis
 to GDS, with the grid of *Power grid*, timing repair on global routes and the
 scan-port buffers, followed by ``signoff run`` and every own check. Run eco is
 the first scripted ECO on that routed database. Both are kept here as they
-ran. The design of record is run eco-2, the ECO of run final in two stages,
-which passes sign-off (*ECO, second round*, runs/eco-2.rst).
+ran. Run eco-2, the ECO of run final in two stages, passed sign-off and was
+the design of record (*ECO, second round*, runs/eco-2.rst) until run release
+(runs/release.rst).
 
 .. image:: final.png
 
@@ -88,8 +89,9 @@ ECO on the routed database
 ``make eco`` (``flow/eco.tcl``) reads the final database with its OpenRCX
 parasitics for both corners, repairs setup with 5 ps of margin and hold with
 5 ps, routes again the nets of every changed cell and of every cell within
-1 um of one, fills, and makes the final report and GDS of variant eco. It is
-the design of record, and ``make signoff`` judges it.
+1 um of one, fills, and makes the final report and GDS of variant eco. Its
+result is what ``make signoff`` judges (the ECO of this record's time; the
+stages of today are in *situla-rob physical design*, section ECO stages).
 
 ::
 

@@ -1,13 +1,19 @@
 Hand-off view checks
 ====================
 
-We checked each hand-off view of run eco-2 where the chip integrator will read
-it, and held it to the routed database that sign-off judges
+Each hand-off view is read where the chip integrator will read it and held to
+the routed database that sign-off judges
 (``build/flow/results/asap7/situla_rob/eco/6_final.odb`` and its GDS). The
-checks are the targets of ``flow/handoff.mk``. The Liberty views took three
-rounds. The first read them up to 43 ps optimistic, the second still failed on
-three faults, and the third writes an early view for hold besides the late one and
-passes at SS, TT and FF.
+checks are the targets of ``flow/handoff.mk``. This record was first made on
+the views of run eco-2, where the Liberty views took three rounds: the first
+read them up to 43 ps optimistic, the second still failed on three faults, and
+the third writes an early view for hold besides the late one. A fourth round,
+on the databases of the rebuilt flow, gives the early view the early pin
+capacitance (*Early pin capacitance* below). On run release, the design of
+record, ``make signoff`` ran ``make views``, ``make views-check`` and ``make
+views-check-bad``, and all of them passed, every port within 3.0 ps; its
+Liberty figures are in *Release run* (runs/release.rst). The figures of the
+sections below are eco-2's unless they say otherwise.
 
 What ran
 --------
@@ -196,6 +202,44 @@ of core_rst_n is worse. The comparison now leaves both bounds out by name
 and set them false before the ports are measured, and the block session fails
 when the SDC does not hold such a bound. The integration notes say how the top
 holds them. The block meets both with over 470 ps at every corner.
+
+Early pin capacitance
+~~~~~~~~~~~~~~~~~~~~~
+
+On the databases of runs rebuild-1 and rebuild-2 the check failed at SS: input
+setup and output hold read 5.1 to 5.3 ps optimistic in every core_clk group
+(4.0 ps at TT, 3.3 ps at FF), while input hold and output setup agreed within
+1.5 ps. Both optimistic checks take the early clock inside the block. The
+worst complete_group[10] setup path at SS, in the block and through the view
+on rebuild-1's database (``report_checks -format full_clock_expanded`` in the
+block's and the harness's sessions)::
+
+      15.33   69.04   29.46 1205.46 ^ core_clk (in)
+      ...                   1530.76 ^ status.port_group[10]$_DFF_P_/CLK
+                        314.53   slack (MET)
+
+                      30.85 1206.85 ^ core_clk (in)
+                      76.40 1248.25   library setup time
+                        319.83   slack (MET)
+
+The block's driver on core_clk sees 15.3 fF in early timing and 17.7 fF in
+late timing. ``report_net core_clk`` gives the reason: the kit's pins have a
+capacitance range, 0.812 to 1.121 fF at each of the eight BUFx12 inputs on the
+net, and the early timing takes the low end. ``write_timing_model`` gives the
+pin one capacitance, the late 17.7333 fF, so in the harness the early clock
+reached the block later than in the block itself, and every early-clock check
+gained the difference. A first trial gave the input ports' own wires zero delay
+instead: that moved the same offset onto output setup and input hold and broke
+the tolerance on the data ports (up to +9.7 ps), and was dropped.
+
+The delays session now lists each input port's early and late net capacitance
+(``report_net``), and ``scripts/merge_view.py`` writes the early one into the
+early view after checking the late one against the model's figure. On
+rebuild-2's database at SS the largest difference on one port fell from +5.3 to
++2.6 ps, and at TT and FF to +3.0 and +2.4 ps (runs of ``make views
+views-check views-check-bad`` on that database in a scratch checkout, all
+checks and bad cases passing).
+
 
 Results
 ~~~~~~~

@@ -1,0 +1,98 @@
+=========================
+situla-rob release 1.0
+=========================
+
+Release 1.0 is the hardened situla_rob block at 850 MHz (core_clk 1176 ps,
+fabric_clk 2500 ps) in ASAP7 with RVT and LVT cells, built from the RTL frozen
+at commit 2499d1a by the flow of the release commit.
+
+================================  =====================================================
+item                              value
+================================  =====================================================
+release commit                    663561a
+design of record                  run release (runs/release.rst)
+how it was built                  ``make signoff FLOW_CORES=8 SIGNOFF_RECORD=--record``
+                                  in a clean checkout of the release commit with an
+                                  empty build folder, in one run
+sign-off                          ``SIGNOFF PASS situla_rob: 29 passed``
+release bars                      ``signoff run signoff/situla_rob.toml --release``:
+                                  ``SIGNOFF PASS situla_rob: 30 passed``, in 564 s
+own checks                        every own check of ``make signoff`` passed
+figures                           runs/signoff.csv, runs/release.rst
+================================  =====================================================
+
+What is released
+================
+
+The hand-off is the routed block and its views, written by ``make views`` from
+the ECO's database (build/flow/results/asap7/situla_rob/eco/6_final.odb) into
+build/views:
+
+=============================================  ================================================
+file                                           view
+=============================================  ================================================
+situla_rob.gds                                 routed layout, macros as empty cells
+situla_rob.lef                                 abstract: outline, pins, obstructions, M9 supply
+situla_rob.v                                   netlist that sign-off judged, with scan chains
+situla_rob.spef                                OpenRCX parasitics of the routed block
+situla_rob_func.sdc, situla_rob_shift.sdc      block constraints of the two modes
+situla_rob_{slow,typ,fast}.lib                 late Liberty view per corner, for setup
+situla_rob_{slow,typ,fast}_early.lib           early Liberty view per corner, for hold
+=============================================  ================================================
+
+*situla-rob integration notes* says how the top reads each view and what it
+must hold: clock arrival, port budgets, hold margin, resets and the scan shift
+mode. *situla-rob physical design* describes the flow that built it.
+
+How to build and check the views
+================================
+
+From a clean checkout, with build/ an empty folder or a link to one::
+
+    make signoff FLOW_CORES=8     # flow to the ECO's GDS, sign-off, own checks, views
+    make views                    # the views alone, once the ECO's GDS exists
+    make views-check              # each view read as the top reads it
+    make views-check-bad          # each view check rejects its bad case
+
+The build needs the tools that the README names, among them the machine's
+``signoff`` command. The Liberty views are compared with the block's own port
+timing at SS, TT and FF in runs/views-check.rst.
+
+What was run
+============
+
+- ``make signoff`` at the release commit from an empty build folder: synthesis,
+  floorplan, placement, clock tree, global route, detailed route, final report,
+  the two ECO stages, ``signoff run`` (29 checks, both modes at SS, TT and FF),
+  and every own check: four-state reset on the RTL and on the final netlist,
+  floorplan, cell report, scan shift through all 17 chains, clock report in
+  both modes at three corners with its bad cases, the SBY proofs of the mutant
+  survivors, and the views with their checks and bad cases.
+- ``signoff run signoff/situla_rob.toml --release`` on that build.
+- CI (``.ci/run``, ``make ci``) on the release commit: the model tests, bench,
+  coverage and mutants, the four-state reset check, the flow to placement, the
+  placed-design checks, the cell report and scan shift on the placed design,
+  the bad cases of those checks and of the mutant proofs, and the early
+  sign-off run.
+
+What was not run
+================
+
+- No timing of a top that holds the block. The views were read in a harness
+  of the block alone, and a flat run of a top can read hold inside the block
+  a few ps worse than the block alone.
+- The macros have only a typical timing view (fakeregfile_64x64), so every
+  path through a macro is an estimate with 10% derate, and their GDS cells are
+  empty: the top merges the real macro layouts.
+- No pattern generation. The scan chains are shifted in simulation, and the
+  stuck-at coverage of any test set is not measured.
+- The flow's own ``make lvs`` does not run as installed. LVS is sign-off's.
+- No electromigration check: the kit gives no current limits.
+- Leakage and power are sign-off's estimate at TT from the sustained workload.
+
+Known weaknesses
+================
+
+The README's *Closed and open* section lists what is open, and
+*situla-rob design review* and *situla-rob interface* list the weaknesses of
+the design with the test or proof that bounds each.

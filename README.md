@@ -11,46 +11,37 @@ file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
 
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **signed off.** `make signoff` on run eco-2 reads
-`SIGNOFF PASS situla_rob: 29 passed` (runs/eco-2.rst), and run eco-2, the
-scripted ECO of the routed database, stays the design of record. The RTL is
-frozen at commit 2499d1a. The flow now closes where the violations arise
-(runs/closure.rst): a rebuild from a clean checkout (run rebuild-1, commit
-869c30c, runs/rebuild.rst) routed to 0 markers within 2.4 ps of closure
-before its ECO, which changed four cells, and it reads better than eco-2 in
-every timing figure (+18.0 ps setup at SS, +7.4 ps hold at FF). Sign-off
-failed it on one slew check, 349 ps against 320 ps on one net, which the ECO
-now repairs (commit dbe8ff3). Run rebuild-2, that ECO on rebuild-1's routed
-database, reads `SIGNOFF PASS situla_rob: 29 passed` with +17.9 ps setup at
-SS and +7.5 ps hold at FF (runs/signoff.csv). It replaces eco-2 as the design
-of record once its own checks pass: they had not finished when this was
-written, and on rebuild-1 the Liberty view check missed its 5 ps tolerance
-by 0.3 ps.
+Status: **release 1.0, signed off.** The design of record is run release:
+one `make signoff FLOW_CORES=8` from a clean checkout of commit 663561a with
+an empty build folder, which reads `SIGNOFF PASS situla_rob: 29 passed` with
+every own check passing, and `signoff run signoff/situla_rob.toml --release`
+on that build reads `SIGNOFF PASS situla_rob: 30 passed` (runs/release.rst, doc/release.rst). The
+RTL is frozen at commit 2499d1a. The flow closes where the violations arise
+(runs/closure.rst): its own routed database is within 2.4 ps of closure, and
+the ECO changes five cells. Later commits change only records and documents.
 
 ## Targets and results
 
-Figures are from run eco-2: the flow of commit 0790d0d from synthesis to the
-routed database (run final), the two ECO stages and `make signoff` of the
-commit that records it (see runs/runs.rst), RTL of commit 2499d1a. Timing is
-sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on the
-macros, whose timing views are typical only, so paths through a macro are
-estimates.
+Figures are from run release (commit 663561a, RTL of commit 2499d1a; see
+runs/release.rst and runs/signoff.csv). Timing is sign-off's, with OpenRCX
+parasitics, 5% derate on cells and nets and 10% on the macros, whose timing
+views are typical only, so paths through a macro are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, func | 1176 ps | +4.9 ps at SS (TT +178.1, FF +268.2), TNS 0 | eco-2 |
-| hold, func and shift | 8 ps uncertainty | +5.4 ps at FF (SS +8.7, TT +11.7), TNS 0 | eco-2 |
-| shift mode | 10 ns | setup +5,677 ps at SS; hold as above | eco-2 |
-| fabric_clk | 2500 ps, asynchronous | met; reset crossing bounds +476 and +885 ps | final |
-| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | eco-2 |
-| clock tree | macros at least 50 ps ahead at FF | 67.9 to 80.5 ps at FF (func); skew 61 ps, port skew 37 ps, latency 360 ps, clock slew 42 ps | eco-2 |
-| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.0% of cells | eco-2 (cell report) |
-| outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2), core 165.240 x 103.410 um, 52.21% | final (check-floorplan) |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | eco-2 |
-| static IR drop | 3% per rail | 2.43% (17.0 mV) at 98.2 mW | eco-2 |
+| core_clk setup, func | 1176 ps | +17.9 ps at SS (TT +188.9, FF +277.0), TNS 0 | release |
+| hold, func and shift | 8 ps uncertainty | +7.5 ps at FF (SS +20.1, TT +13.4), TNS 0 | release |
+| shift mode | 10 ns | setup +5,691 ps at SS; hold as above | release |
+| fabric_clk | 2500 ps, asynchronous | met; port skew 16 ps at SS; reset-crossing bounds met by 475.3 and 886.0 ps at SS | release (views-check) |
+| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | release |
+| clock tree | macros at least 50 ps ahead at FF | 62.7 to 96.6 ps at FF in both modes; skew 64 ps, port skew 36 ps, latency 365 ps, clock slew 39.3 ps | release |
+| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.2% of cells | release (cell report, runs/cell-report.rst) |
+| outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2, goal met), core 165.240 x 103.410 um, 52.21% | release (check-floorplan) |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | release |
+| static IR drop | 3% per rail | 2.43% (17.0 mV) at 98.3 mW | release |
 | completion to retire | at most 5 cycles | 5 | bench, run latency |
 | sustained throughput | at least 4.0 micro-ops a cycle | 4.0 | bench, run workload |
-| cells | about 48,000, at most 96,000 | 46,771 synthesized; 52,453 placed plus taps, fill and 12 macros | eco-2 |
+| cells | about 48,000, at most 96,000 | 46,771 synthesized; 53,507 placed plus taps, fill and 12 macros | release |
 | coverage | 90% of lines and branches | 349 of 349 lines, 115 of 116 branches | bench (in CI) |
 
 ## RTL freeze and outline
@@ -75,42 +66,39 @@ Closed:
   repair on global routes with the constraints read after the parasitics,
   the two ECO stages (one session a corner) and the hand-off views.
   doc/physical.rst describes them.
-- Sign-off run eco-2: SIGNOFF PASS, 29 checks, among them slack, drc, lvs,
+- Release 1.0, run release: one `make signoff` from a clean checkout at
+  commit 663561a, SIGNOFF PASS with 29 checks (among them slack, drc, lvs,
   routing, ir, power, clocks, electrical, gatesim, equiv, rtl, crossings and
-  structure.
+  structure), the `--release` run, and every own check passing
+  (runs/release.rst, doc/release.rst).
 - Own checks, each seen to fail on a bad case in tests/cases/: scan shift
   through all 17 chains, the four-state reset simulation on the RTL and on the
   final netlist with the kit's cell models, the cell report, the starting
   utilization, the clock report at SS, TT and FF in both modes (every
-  register, and the macro lead of finding R12 at FF), and the view checks
-  (`make views-check`: LEF read into a top, Liberty late and early views
-  within 4.5 ps of the block at every port group and corner, netlist, SPEF
-  and SDC, runs/views-check.rst). `make signoff` runs all of them.
+  register, and the macro lead of finding R12 at FF), the mutant proofs, and
+  the view checks (`make views-check`: LEF read into a top, Liberty late and
+  early views within 3.0 ps of the block at every port group and corner,
+  netlist, SPEF and SDC, runs/views-check.rst). `make signoff` runs all of
+  them.
 
-Open:
-- The rebuilt flow passes sign-off in run rebuild-2, but neither rebuild is
-  one uninterrupted `make signoff` from an empty build folder at one commit:
-  rebuild-1 was resumed after a fault of the ECO recipe, and rebuild-2 reran
-  the ECO on rebuild-1's routed database (runs/rebuild.rst). The own checks
-  of rebuild-2 had not finished when this was written.
-- `make views-check` fails on rebuild-1: every port group at SS reads 5.3 ps
-  better through the Liberty view than in the block, against a 5 ps
-  tolerance (4.5 ps on eco-2). The cause is not found.
+Open (listed weaknesses; none of them fails a check):
 - In the rebuilt flow the longest macro branch without a repeater (73 um)
-  has 71.2 ps of clock slew at SS, above the 56 ps of the register leaves.
+  has 71.2 ps of clock slew at SS, above the 56 ps of the register leaves
+  (runs/closure.rst).
 - The completion-port registers are sized only by the repairs. The flow's
   worst path before the ECO is still their decode into a status row
   (-2.2 ps at SS), which the ECO closes by sizing one of them up.
 - The 20 ps hold margin at global route raised the hold buffers from 4,013
-  to 5,056.
+  in eco-2 to 5,058.
 - An ECO of about 100 hold buffers did not route in closure-trial: the
   router stopped on a pin without an access point in each of three tries,
   each time on another pin (runs/closure.rst).
-- Hold at FF is +5.4 ps in eco-2 (+7.4 ps in rebuild-1) in the block alone.
-  A flat timing run of the top can read hold inside the block a few ps worse.
-- The Liberty views read up to 4.5 ps optimistic at input setup and output
-  hold, cannot carry the two reset bounds with -ignore_clock_latency, and the
-  SDC views source /opt/signoff/sdc.tcl (doc/integration.rst).
+- Hold at FF is +7.5 ps in the block alone. A flat timing run of the top can
+  read hold inside the block a few ps worse, and none was run
+  (doc/integration.rst, *What the top must hold*).
+- The Liberty views read up to 3.0 ps optimistic at some ports, cannot
+  carry the two reset bounds with -ignore_clock_latency, and the SDC views
+  source /opt/signoff/sdc.tcl (doc/integration.rst).
 - Weaknesses listed in runs/signoff.rst, doc/interface.rst and
   doc/design_review.rst: a repeated faulting completion that breaks the
   execution rule can displace a younger held fault; SYNC_BUSY can read 0 for
@@ -120,6 +108,9 @@ Open:
   branch, and in the netlist check the macro model does the same with an
   unknown enable; two mutant proofs assume, without proof, that the dispatch
   partition-full flag agrees with the groups a thread holds.
+- doc/release.rst lists what was not run for the release: timing of a top,
+  real macro views, pattern generation, the flow's own LVS and
+  electromigration.
 
 ## Building and testing
 
@@ -137,6 +128,7 @@ and the early sign-off run.
 | `make views` | GDS, LEF, Liberty late and early views per corner, netlist, SPEF and SDC in build/views |
 | `make views-check`, `make views-check-bad` | each view read as the top reads it and held to the database that sign-off judges, and each check against its bad case |
 | `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
+| `make routed-picture` | the picture of the ECO's routed database (runs/release.png; runs/layout-small.png is the same drawing by `flow/layout_picture.py --width 480`) |
 | `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
 | `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database); each has a `-bad` twin that must fail |
 | `make xcheck-netlist`, `make clock-report-shift-bad`, `make mutant-proofs` | the reset check on a gate netlist (XCHECK_NETLIST, the final one by default), the shift-mode bad cases of the clock report, and the proofs of the survivor lines; each with a `-bad` twin except the clock report's |
@@ -144,11 +136,10 @@ and the early sign-off run.
 Stages rerun when the content of their inputs changes, and always with
 FLOW_CORES=8 (the thread count is part of each stage's key). The build folder
 is build/ and is not kept in the repository. A build from a clean checkout to
-the ECO's GDS took about 2 hours 30 minutes on 8 cores in run rebuild-1, most
-of it in the two detailed routes, and the sign-off command about 12 minutes;
-the own checks of `make signoff` add about 30 minutes, most of it the mutant
-proofs and the views.
+the ECO's GDS took 2 hours 9 minutes on 8 cores in run release, most of it in
+the two detailed routes; the sign-off command took 9 minutes 46 seconds and
+the own checks of `make signoff` 31 minutes (runs/release.rst).
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
-flow scripts with OpenROAD, OpenRCX and Yosys, KLayout, Verilator, Icarus
-Verilog, and Python 3 with pytest, which `.ci/run` installs.
+flow scripts with OpenROAD, OpenRCX, OpenSTA and Yosys, SymbiYosys, KLayout,
+Verilator, Icarus Verilog, and Python 3 with pytest, which `.ci/run` installs.
