@@ -3,7 +3,9 @@
 # constraints of the final database (the ECO's), in build/views. Each corner takes
 # two sessions: one writes the delays with the SDC's drivers, the other the timing
 # models on those delays (scripts/write_views.tcl). The late view serves setup and
-# the early view hold.
+# the early view hold. Next to the committed SDC files, which need the sign-off
+# tools' sdc.tcl, go self-contained ones for each mode and corner
+# (scripts/resolve_sdc.tcl).
 VIEWS ?= $(FLOW_WORK)/../views
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_WORK ?= build/handoff/views
@@ -15,6 +17,17 @@ define view_session
 	VIEW=$(1) VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
 		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
 		VIEW_DELAYS=$(VIEW_WORK)/delays_$$corner VIEW_OUT=$(2) $(VIEW_SESSION) > $(3) 2>&1 || { cat $(3); exit 1; }
+endef
+
+# One session of scripts/resolve_sdc.tcl on the netlist and SPEF views at $$corner:
+# step, SDC that it reads, self-contained SDC that it writes (resolve only), and the
+# stem of its log and slack table.
+define resolve_session
+	RESOLVE_LIBS="$$($(VIEW_LIB_LIST))" RESOLVE_NETLIST=$(VIEWS)/situla_rob.v RESOLVE_SPEF=$(VIEWS)/situla_rob.spef \
+		RESOLVE_CORNER=$$corner RESOLVE_STEP=$(1) RESOLVE_SDC=$(2) RESOLVE_OUT=$(3) RESOLVE_SLACK=$(4).tsv \
+		sta -no_init -no_splash -threads 3 -exit scripts/resolve_sdc.tcl > $(4).log 2>&1 \
+		|| { grep -v 'Warning 1212' $(4).log; exit 1; }; \
+	grep '^resolve_sdc:' $(4).log
 endef
 
 .PHONY: views
@@ -40,8 +53,12 @@ views: $(VIEW_RESULTS)/6_final.gds
 			--isolated $${model}_isolated_early.lib --shared $$delays.shared --capacitance $$delays.caps || exit 1; \
 		rm -f $$delays*.sdf; \
 	done
+	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		$(call resolve_session,resolve,constraints/situla_rob_$$mode.sdc,$(VIEWS)/situla_rob_$${mode}_$$corner.sdc,$(VIEW_WORK)/sdc_$${mode}_$$corner); \
+	done; done
 	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef \
-		$(foreach corner,$(VIEW_CORNERS),situla_rob_$(corner).lib situla_rob_$(corner)_early.lib); do \
+		$(foreach corner,$(VIEW_CORNERS),situla_rob_$(corner).lib situla_rob_$(corner)_early.lib \
+			situla_rob_func_$(corner).sdc situla_rob_shift_$(corner).sdc); do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; exit 1; }; done
 	ls -l $(VIEWS)
 
@@ -65,15 +82,15 @@ HANDOFF_TOLERANCE ?= 5
 
 .PHONY: views-check views-check-bad handoff-design handoff-pin-order pin-tables pin-tables-check \
 	lef-check lef-check-bad liberty-check liberty-check-bad netlist-check netlist-check-bad \
-	spef-check spef-check-bad sdc-check sdc-check-bad
+	spef-check spef-check-bad sdc-check sdc-check-bad sdc-resolved-check sdc-resolved-check-bad
 
 views-check:
-	@status=0; for check in pin-tables-check lef-check liberty-check netlist-check spef-check sdc-check; do \
+	@status=0; for check in pin-tables-check lef-check liberty-check netlist-check spef-check sdc-check sdc-resolved-check; do \
 		$(MAKE) --no-print-directory $$check || { echo "views-check: $$check FAIL"; status=1; }; \
 	done; exit $$status
 
 views-check-bad:
-	@status=0; for check in lef-check-bad liberty-check-bad netlist-check-bad spef-check-bad sdc-check-bad; do \
+	@status=0; for check in lef-check-bad liberty-check-bad netlist-check-bad spef-check-bad sdc-check-bad sdc-resolved-check-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "views-check-bad: $$check FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -250,6 +267,45 @@ sdc-check: handoff-design
 		$(call sdc_check,$(VIEWS)/situla_rob_$$mode.sdc,$(HANDOFF)/sdc_check_$$mode.log) || status=1; \
 		grep -E '^(MISS|sdc_view)' $(HANDOFF)/sdc_check_$$mode.log || { grep -v 'Warning 1212' $(HANDOFF)/sdc_check_$$mode.log; status=1; }; \
 	done; exit $$status
+
+# Each self-contained SDC view: written again from the committed SDC it must be the
+# same file, it must read without sdc.tcl and without a message, and every port's
+# setup and hold slack and the design's worst slack must equal the committed SDC's.
+define sdc_resolved_check
+	status=0; \
+	$(call resolve_session,resolve,constraints/situla_rob_$$mode.sdc,$(1)/committed_$${mode}_$$corner.sdc,$(1)/committed_$${mode}_$$corner); \
+	cmp -s $(1)/committed_$${mode}_$$corner.sdc $(2) \
+		|| { echo "MISS $(2) is not the file that the committed SDC resolves to"; status=1; }; \
+	RESOLVE_LIBS="$$($(VIEW_LIB_LIST))" RESOLVE_NETLIST=$(VIEWS)/situla_rob.v RESOLVE_SPEF=$(VIEWS)/situla_rob.spef \
+		RESOLVE_CORNER=$$corner RESOLVE_STEP=check RESOLVE_SDC=$(2) RESOLVE_SLACK=$(1)/view_$${mode}_$$corner.tsv \
+		sta -no_init -no_splash -threads 3 -exit scripts/resolve_sdc.tcl > $(1)/view_$${mode}_$$corner.log 2>&1 || status=1; \
+	grep -E '^(MISS|resolve_sdc)' $(1)/view_$${mode}_$$corner.log || grep -v 'Warning 1212' $(1)/view_$${mode}_$$corner.log; \
+	$(HANDOFF_PYTHON) scripts/compare_sdc_slack.py $(1)/committed_$${mode}_$$corner.tsv $(1)/view_$${mode}_$$corner.tsv \
+		> $(1)/compare_$${mode}_$$corner.log 2>&1 || status=1; \
+	head -20 $(1)/compare_$${mode}_$$corner.log; \
+	exit $$status
+endef
+
+sdc-resolved-check: handoff-design
+	@rm -rf $(HANDOFF)/sdc && mkdir -p $(HANDOFF)/sdc
+	@status=0; for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		( $(call sdc_resolved_check,$(HANDOFF)/sdc,$(VIEWS)/situla_rob_$${mode}_$$corner.sdc) ) \
+			|| { echo "sdc-resolved-check: MISS situla_rob_$${mode}_$$corner.sdc"; status=1; }; \
+	done; done; exit $$status
+
+# Passes only when the check rejects the fast functional view without its
+# set_propagated_clock line, and the committed SDC, which sources sdc.tcl, as a view.
+sdc-resolved-check-bad: handoff-design
+	@rm -rf $(HANDOFF)/bad/sdc && mkdir -p $(HANDOFF)/bad/sdc
+	@$(HANDOFF_PYTHON) tests/cases/bad_views.py sdc $(VIEWS)/situla_rob_func_fast.sdc $(HANDOFF)/bad/sdc/situla_rob_func_fast.sdc
+	@mode=func; corner=fast; if ( $(call sdc_resolved_check,$(HANDOFF)/bad/sdc,$(HANDOFF)/bad/sdc/situla_rob_func_fast.sdc) ); then \
+		echo "sdc-resolved-check accepted $(HANDOFF)/bad/sdc/situla_rob_func_fast.sdc"; exit 1; fi
+	@grep -q '^MISS (design) hold: ' $(HANDOFF)/bad/sdc/compare_func_fast.log
+	@grep -q '^MISS dispatch_valid setup: ' $(HANDOFF)/bad/sdc/compare_func_fast.log
+	@mkdir -p $(HANDOFF)/bad/sdc/sourced
+	@mode=func; corner=fast; if ( $(call sdc_resolved_check,$(HANDOFF)/bad/sdc/sourced,constraints/situla_rob_func.sdc) ); then \
+		echo "sdc-resolved-check accepted constraints/situla_rob_func.sdc"; exit 1; fi
+	@grep -q '^MISS .*situla_rob_func.sdc still needs sdc.tcl: source /opt/signoff/sdc.tcl' $(HANDOFF)/bad/sdc/sourced/view_func_fast.log
 
 # Passes only when the check rejects tests/cases/sdc_unmatched.sdc.
 sdc-check-bad: handoff-design

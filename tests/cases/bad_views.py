@@ -3,7 +3,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("view", choices=["lef", "netlist", "spef"])
+parser.add_argument("view", choices=["lef", "netlist", "spef", "sdc"])
 parser.add_argument("source")
 parser.add_argument("output")
 args = parser.parse_args()
@@ -39,6 +39,15 @@ elif args.view == "netlist":
         sys.exit(f"bad_views: no BUFx2_ASAP7_75t_R in {args.source}")
     text = text[:match.start()] + " BUFx3_ASAP7_75t_R" + text[match.start() + len(" BUFx2_ASAP7_75t_R"):]
     print(f"bad_views: {match.group(1)} is a BUFx3_ASAP7_75t_R")
+
+# SDC
+# The self-contained SDC loses its set_propagated_clock line, so the clocks are ideal.
+elif args.view == "sdc":
+    match = re.search(r"^set_propagated_clock .*\n", text, re.M)
+    if not match:
+        sys.exit(f"bad_views: no set_propagated_clock in {args.source}")
+    text = text[:match.start()] + text[match.end():]
+    print("bad_views: set_propagated_clock left out")
 
 # SPEF
 # The parasitics of the first net are left out.
