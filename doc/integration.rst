@@ -251,8 +251,16 @@ Hand-off views
      - Verilog netlist after routing, with the stitched scan chains.
    * - SPEF
      - Parasitics extracted by OpenRCX from the routed block.
-   * - SDC
-     - Block constraints for the functional and shift modes.
+   * - SDC (situla_rob_func.sdc, situla_rob_shift.sdc)
+     - Block constraints for the functional and shift modes, as committed. They
+       source the sign-off tools' ``sdc.tcl``, whose ``at_mean_arrival`` picks
+       the port reference register when the file is read.
+   * - SDC, self-contained (situla_rob_func_slow.sdc, situla_rob_func_typ.sdc,
+       situla_rob_func_fast.sdc and the same three for shift)
+     - The same constraints for one mode and corner, written by
+       ``scripts/resolve_sdc.tcl``: the clocks set propagated and each port
+       reference named as the register that ``at_mean_arrival`` chose on the
+       netlist and SPEF views at that corner. They read without ``sdc.tcl``.
 
 Each corner's Liberty views are written with only that corner loaded, from the
 functional constraints without their driving cells, on delays annotated with the
@@ -302,10 +310,13 @@ both bounds as written.
 ``make views-check`` reads each view where the top will read it and compares it
 with the routed database that sign-off judges: the LEF in a top that
 instantiates the block, the Liberty views in a harness at SS, TT and FF, the
-netlist and GDS against the database, the SPEF and both SDC files on the
+netlist and GDS against the database, the SPEF and every SDC file on the
 netlist. The Liberty comparison leaves out the two reset bounds and shows their
-figures apart. The SDC files source the sign-off tools' ``sdc.tcl`` for their
-port budgets.
+figures apart. Each self-contained SDC gives every port the same setup and
+hold slack as the committed file at its corner, and the design the same worst
+slack. A top that times the block flat at one corner reads that corner's
+self-contained file of the mode. The references differ between corners, and a
+file read at a corner other than its own was not checked.
 
 All timing figures that involve the macros rest on their typical-only model
 and are estimates.

@@ -28,7 +28,7 @@ global route    ``make grt``                       ``flow/route.mk``, ``flow/grt
 detailed route  ``make route``                     stock, with markers written every iteration
 final, GDS      ``make final``                     ``flow/final_layers.tcl``, ``flow/final_timing.tcl``
 ECO             ``make eco-clock``, ``make eco``   ``flow/eco_common.tcl``, ``flow/eco_clock.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_route.tcl``
-views           ``make views``                     ``flow/handoff.mk``, ``scripts/write_views.tcl``, ``scripts/derate_sdf.py``, ``scripts/merge_view.py``
+views           ``make views``                     ``flow/handoff.mk``, ``scripts/write_views.tcl``, ``scripts/derate_sdf.py``, ``scripts/merge_view.py``, ``scripts/resolve_sdc.tcl``
 sign-off        ``make signoff``                   ``signoff/situla_rob.toml`` and the own checks
 ==============  =================================  ==========================================
 
@@ -255,6 +255,10 @@ nominal model and the early view from the early one, and both take the setup and
 hold arcs of the inputs from the derated model. The kit's pins have a
 capacitance range, and the early view gives each input pin its net's early
 capacitance, which the delays session lists, where the model writes the late one.
+For each mode and corner, ``scripts/resolve_sdc.tcl`` then writes a
+self-contained SDC that names the port reference register which
+``at_mean_arrival`` chose on the netlist and SPEF views, in place of sourcing
+the sign-off tools' ``sdc.tcl``.
 
 ``make views-check`` reads each view as the top will and compares it with the
 database that sign-off judges, and ``make views-check-bad`` shows every check

@@ -35,7 +35,9 @@ situla_rob.gds                                 routed layout, macros as empty ce
 situla_rob.lef                                 abstract: outline, pins, obstructions, M9 supply
 situla_rob.v                                   netlist that sign-off judged, with scan chains
 situla_rob.spef                                OpenRCX parasitics of the routed block
-situla_rob_func.sdc, situla_rob_shift.sdc      block constraints of the two modes
+situla_rob_func.sdc, situla_rob_shift.sdc      block constraints of the two modes (need sdc.tcl)
+situla_rob_{func,shift}_{slow,typ,fast}.sdc    self-contained constraints, one a mode and corner
+                                               (added after the release, see below)
 situla_rob_{slow,typ,fast}.lib                 late Liberty view per corner, for setup
 situla_rob_{slow,typ,fast}_early.lib           early Liberty view per corner, for hold
 =============================================  ================================================
@@ -96,3 +98,18 @@ Known weaknesses
 The README's *Closed and open* section lists what is open, and
 *situla-rob design review* and *situla-rob interface* list the weaknesses of
 the design with the test or proof that bounds each.
+
+After release 1.0
+=================
+
+Commit a905a23 adds self-contained SDC views to ``make views``:
+``situla_rob_func_{slow,typ,fast}.sdc`` and ``situla_rob_shift_{slow,typ,fast}.sdc``
+name the port reference register that the committed files' ``sdc.tcl`` chose at
+each corner, so that a top without the sign-off tools can read them. The
+design, its database and every other view are those of run release. Run
+views-sdc wrote the views again from run release's ECO database at that commit
+and passed ``make views-check`` and ``make views-check-bad``: the Liberty
+figures equal run release's, and every self-contained file gives each port and
+the design the same slack as the committed file, to 0.000 ps
+(runs/views-check.rst, section *Self-contained SDC*). ``make signoff`` and
+``signoff run --release`` were not run again for it.

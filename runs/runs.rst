@@ -66,3 +66,7 @@ folder, in one run, and ``signoff run --release`` on its build. Its flow and
 ECO are those of rebuild-2, and its figures equal rebuild-2's.
 cell-report.rst is the cell report of its final database, and views-check.rst
 the view checks of its views.
+views-sdc (runs/views-check.rst, section *Self-contained SDC*) is ``make
+views``, ``make views-check`` and ``make views-check-bad`` at commit a905a23
+on run release's build, which adds the self-contained SDC views; the design
+is run release's.

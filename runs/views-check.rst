@@ -40,6 +40,9 @@ spef-check         SPEF on the netlist view, every loaded net annotated         
 sdc-check          func and shift SDC read on the netlist view                   pass, no warning
 =================  ============================================================  =====================================
 
+The self-contained SDC views and their check came later, in run views-sdc
+(section *Self-contained SDC*), and are not part of the table above.
+
 LEF and pin order
 -----------------
 
@@ -85,6 +88,65 @@ SDC
 Both mode files read on the netlist view and its SPEF without a message.
 ``tests/cases/sdc_unmatched.sdc`` names two ports that the block does not have,
 and both are reported (Warning 366).
+
+Self-contained SDC
+------------------
+
+The committed SDC files source the sign-off tools' ``sdc.tcl``, whose
+``at_mean_arrival`` picks the port reference register when the file is read.
+Since commit a905a23, ``make views`` also writes one self-contained file for
+each mode and corner, ``situla_rob_<mode>_<corner>.sdc``.
+``scripts/resolve_sdc.tcl`` reads the committed file on the netlist and SPEF
+views with that corner's libraries, the SPEF first, takes the register chosen
+for each clock from ``write_sdc``, and writes the committed text with the
+``source`` line replaced by a header, ``set_propagated_clock [all_clocks]``
+ahead of the first reference (``sdc.tcl`` sets the clocks propagated there),
+and each ``[at_mean_arrival CLOCK]`` replaced by
+``[list -clock CLOCK -reference_pin [get_pins {REGISTER/CLK}]]``.
+
+Run views-sdc is ``make views``, ``make views-check`` and ``make
+views-check-bad`` at commit a905a23 on the build of run release: the views
+were written again from its ECO database (9 min), and every check passed
+(``views-check`` 7 min 48 s, ``views-check-bad`` 3 min 56 s). The
+Liberty table of views-check came out equal, figure for figure, to that of
+run release (runs/release.rst), every port within 3.0 ps.
+``sdc-resolved-check`` writes each file again and requires the same bytes,
+reads it with nothing sourced, where any message or a remaining ``source`` or
+``at_mean_arrival`` is a miss, and compares every port's setup and hold slack
+and the design's worst setup and hold slack with the committed file's at the
+same corner (``scripts/compare_sdc_slack.py``, 0.01 ps tolerance). Inputs that
+drive nothing are written as untimed in both, as in the Liberty check. The
+references that the files name and the result:
+
+=====  ======  ==================================================  ====================================================  ===============
+mode   corner  core_clk reference                                  fabric_clk reference                                  slack, 782 rows
+=====  ======  ==================================================  ====================================================  ===============
+func   slow    ``g_payload[0].payload.buffer[260]$_DFF_P_``        ``ahb_regs.holding_enable[1]$_DFFE_PP_``              equal, 0.000 ps
+func   typ     ``g_payload[3].payload.buffer[537]$_DFF_P_``        ``ahb_regs.acknowledge_sync.first_stage$_SDFF_PN0_``  equal, 0.000 ps
+func   fast    ``g_payload[3].payload.write_payload[82]$_DFF_P_``  ``ahb_regs.acknowledge_sync.first_stage$_SDFF_PN0_``  equal, 0.000 ps
+shift  slow    ``retire_split.pending_cause[13]$_SDFFE_PN0P_``     ``ahb_regs.request$_SDFF_PN0_``                       equal, 0.000 ps
+shift  typ     ``retire_split.pending_cause[14]$_SDFFE_PN0P_``     ``ahb_regs.holding_weight[3]$_DFFE_PP_``              equal, 0.000 ps
+shift  fast    ``retire_split.pending_cause[0]$_SDFFE_PN0P_``      ``ahb_regs.read_data[3]$_SDFF_PN0_``                  equal, 0.000 ps
+=====  ======  ==================================================  ====================================================  ===============
+
+The references differ between corners and modes, so each file serves its own
+corner. In shift mode ``at_mean_arrival`` averages only the registers that
+OpenSTA gives an arrival, and it gives none behind a clock gate whose SE is
+held at 1, so the shift references are registers behind no gate; the committed
+file chooses the same in OpenSTA, which the equal slack shows.
+
+``sdc-resolved-check-bad`` runs two bad cases. The fast functional file without
+its ``set_propagated_clock`` line (``tests/cases/bad_views.py sdc``) leaves the
+clocks ideal::
+
+    MISS build/handoff/bad/sdc/situla_rob_func_fast.sdc is not the file that the committed SDC resolves to
+    MISS (design) setup: 277.387 ps with the committed SDC, 302.361 ps with the resolved one
+    MISS (design) hold: 7.459 ps with the committed SDC, -7.476 ps with the resolved one
+
+The committed file read as a view still needs ``sdc.tcl``::
+
+    MISS constraints/situla_rob_func.sdc still needs sdc.tcl: source /opt/signoff/sdc.tcl
+    MISS constraints/situla_rob_func.sdc still needs sdc.tcl: set core_outside [at_mean_arrival core_clk]
 
 Liberty
 -------
@@ -355,7 +417,9 @@ Not run or not checked
   and scan_out[15]. No other load was timed.
 - The abstract's obstructions cover the whole die on M1 to M9, over the pin
   shapes too. No top was routed to the pins.
-- The SDC views source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a
-  top that reads them needs that file. The harness uses the budgets as numbers
-  instead.
+- The committed SDC views source ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, so a top that reads them needs that file. The
+  self-contained views do not (section *Self-contained SDC*), but a file read
+  at a corner other than its own, or in a session with several corners
+  loaded, was not checked. The Liberty harness uses the budgets as numbers.
 - The GDS was not merged into a top, and the macros are still empty cells in it.

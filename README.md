@@ -18,7 +18,9 @@ every own check passing, and `signoff run signoff/situla_rob.toml --release`
 on that build reads `SIGNOFF PASS situla_rob: 30 passed` (runs/release.rst, doc/release.rst). The
 RTL is frozen at commit 2499d1a. The flow closes where the violations arise
 (runs/closure.rst): its own routed database is within 2.4 ps of closure, and
-the ECO changes five cells. Later commits change only records and documents.
+the ECO changes five cells. Later commits change records and documents, and
+commit a905a23 adds self-contained SDC views, checked on run release's
+database in run views-sdc (doc/release.rst, *After release 1.0*).
 
 ## Targets and results
 
@@ -96,9 +98,14 @@ Open (listed weaknesses; none of them fails a check):
 - Hold at FF is +7.5 ps in the block alone. A flat timing run of the top can
   read hold inside the block a few ps worse, and none was run
   (doc/integration.rst, *What the top must hold*).
-- The Liberty views read up to 3.0 ps optimistic at some ports, cannot
-  carry the two reset bounds with -ignore_clock_latency, and the SDC views
-  source /opt/signoff/sdc.tcl (doc/integration.rst).
+- The Liberty views read up to 3.0 ps optimistic at some ports and cannot
+  carry the two reset bounds with -ignore_clock_latency
+  (doc/integration.rst).
+- The committed SDC files source the sign-off tools' sdc.tcl for their port
+  reference register. The self-contained SDC views, one for each mode and
+  corner, name the register that it chose on the netlist and SPEF views, so a
+  top that times the block at another extraction or with other drivers keeps
+  that register rather than choosing again (runs/views-check.rst).
 - Weaknesses listed in runs/signoff.rst, doc/interface.rst and
   doc/design_review.rst: a repeated faulting completion that breaks the
   execution rule can displace a younger held fault; SYNC_BUSY can read 0 for
@@ -125,7 +132,7 @@ and the early sign-off run.
 | `make synth`, `make floorplan`, `make place` | synthesis without SLVT; outline, macros, pins, grid, scan swap; placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree with own hooks, global route with timing repair, detailed route, GDS |
 | `make eco-clock`, `make eco` | on the routed database: repeaters on macro clock branches still short of their lead (none in rebuild-1), then hold repair at FF, TT and SS and slew and setup repair at SS, one session a corner, routing of the changed nets, final report and GDS (variant eco) |
-| `make views` | GDS, LEF, Liberty late and early views per corner, netlist, SPEF and SDC in build/views |
+| `make views` | GDS, LEF, Liberty late and early views per corner, netlist, SPEF, the committed SDC of each mode and a self-contained SDC per mode and corner in build/views |
 | `make views-check`, `make views-check-bad` | each view read as the top reads it and held to the database that sign-off judges, and each check against its bad case |
 | `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
 | `make routed-picture` | the picture of the ECO's routed database (runs/release.png; runs/layout-small.png is the same drawing by `flow/layout_picture.py --width 480`) |
