@@ -1,10 +1,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/situla_rob.toml
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: all test model-test function function-full ci clean
+.PHONY: all test model-test function function-full function-950 ci clean
 
 all: place
 
@@ -13,12 +12,16 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function$(GRADE_SUFFIX)
 
 function-full:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-full
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-full$(GRADE_SUFFIX)
 
-test: model-test function-full
+# The 950 MHz grade's bench, at that grade's core_clk period
+function-950:
+	$(MAKE) --no-print-directory function GRADE=950
+
+test: model-test function-full function-950
 
 # FLOW
 include flow/flow.mk
@@ -64,4 +67,4 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 		openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf $(FLOW_WORK) build/signoff

@@ -1,4 +1,4 @@
-CHECK_WORK ?= build/checks
+CHECK_WORK ?= build/checks$(GRADE_SUFFIX)
 CHECK_DESIGN ?= $(FLOW_WORK)/results/asap7/situla_rob/base/3_place.odb
 CHECK_JOBS ?= 8
 CHECK_PYTHON ?= python3

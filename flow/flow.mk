@@ -1,5 +1,19 @@
+# SPEED GRADE
+# GRADE=950 builds the 950 MHz grade (flow/grade_950.mk) from its own constraints,
+# in work folders of its own. Without it the 850 MHz grade is built.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+GRADE_NAME = situla_rob$(GRADE_SUFFIX)
+GRADE_FILES =
+GRADE_SETTINGS =
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+CONSTRAINTS = constraints/$(GRADE_NAME)
+SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK ?= build/flow
+FLOW_WORK ?= build/flow$(GRADE_SUFFIX)
 FLOW_CORES ?= 8
 FLOW_RTL ?=
 FLOW_PYTHON ?= python3
@@ -16,7 +30,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	$(if $(FLOW_RTL),VERILOG_FILES='$(abspath $(FLOW_RTL))')
+	$(if $(FLOW_RTL),VERILOG_FILES='$(abspath $(FLOW_RTL))') \
+	$(GRADE_SETTINGS)
 
 # Stages after placement read their own settings, which include the ones above.
 ORFS_LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS))
@@ -31,7 +46,7 @@ RTL_FILES = $(if $(FLOW_RTL),$(FLOW_RTL),$(sort $(filter-out rtl/sim/%,$(shell f
 # a copy of the work folder keeps its keys.
 define write_key
 	@mkdir -p $(@D)
-	@set -o pipefail; sha256sum $(1) | cut -c1-64 | sha256sum > $@.new
+	@set -o pipefail; sha256sum $(1) $(GRADE_FILES) | cut -c1-64 | sha256sum > $@.new
 	@echo '$(FLOW_DONT_USE) $(FLOW_RTL) $(FLOW_CORES)$(if $(2), $(2))' | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
 endef
@@ -43,7 +58,7 @@ $(FLOW_KEYS)/libraries.key: flow-force
 	$(call write_key,flow/config.mk flow/remove_slvt.py)
 
 $(FLOW_KEYS)/synth.key: flow-force $(FLOW_WORK)/libraries/libraries.mk
-	$(call write_key,$(RTL_FILES) flow/config.mk $(FLOW_WORK)/libraries/libraries.mk constraints/situla_rob_func.sdc \
+	$(call write_key,$(RTL_FILES) flow/config.mk $(FLOW_WORK)/libraries/libraries.mk $(CONSTRAINTS)_func.sdc \
 		flow/synth_clock_gate.tcl flow/rob_clock_gate_map.v scripts/check_no_slvt.py)
 
 $(FLOW_KEYS)/floorplan.key: flow-force $(FLOW_KEYS)/synth.key
@@ -54,7 +69,7 @@ $(FLOW_KEYS)/place.key: flow-force $(FLOW_KEYS)/floorplan.key
 
 $(FLOW_KEYS)/cts.key: flow-force $(FLOW_KEYS)/place.key
 	$(call write_key,$(FLOW_KEYS)/place.key flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/timing_setup.tcl \
-		constraints/situla_rob_flow.sdc constraints/situla_rob_func.sdc)
+		$(CONSTRAINTS)_flow.sdc $(CONSTRAINTS)_func.sdc)
 
 $(FLOW_KEYS)/grt.key: flow-force $(FLOW_KEYS)/cts.key
 	$(call write_key,$(FLOW_KEYS)/cts.key flow/route.mk flow/grt_layers.tcl flow/grt_repair.tcl)
@@ -139,7 +154,7 @@ ECO_HOLD_MARGIN ?= 5
 ECO_LIBS = $$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)
 ECO_ENV = ECO_SLOW_LIBS="$(ECO_LIBS)" ECO_TYP_LIBS="$$(echo $(ECO_LIBS) | sed 's/_SS_/_TT_/g')" \
 	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
-	ECO_SDC=constraints/situla_rob_flow.sdc ECO_REPORTS=$(FLOW_WORK)/reports/asap7/situla_rob/eco \
+	ECO_SDC=$(CONSTRAINTS)_flow.sdc ECO_REPORTS=$(FLOW_WORK)/reports/asap7/situla_rob/eco \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SCRIPTS=$(abspath flow) \
 	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS="$$($(ORFS_ROUTE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
@@ -147,7 +162,7 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/situla_rob/eco
 
 $(FLOW_KEYS)/eco_clock.key: flow-force $(FLOW_KEYS)/final.key
 	$(call write_key,$(FLOW_KEYS)/final.key flow/eco_clock.tcl flow/eco_common.tcl flow/timing_setup.tcl \
-		constraints/situla_rob_flow.sdc,$(ECO_MACRO_LEAD))
+		$(CONSTRAINTS)_flow.sdc,$(ECO_MACRO_LEAD))
 
 $(FLOW_KEYS)/eco.key: flow-force $(FLOW_KEYS)/eco_clock.key
 	$(call write_key,$(FLOW_KEYS)/eco_clock.key flow/eco_timing.tcl flow/eco_route.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
@@ -221,7 +236,7 @@ check-no-slvt-bad:
 	@grep -q 'SLVT instances' $(FLOW_WORK)/check_no_slvt_bad.log
 
 early: $(FLOW_RESULTS)/3_place.odb
-	signoff run signoff/situla_rob.toml --early $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK REPORT
 # Skew, insertion delay and slew at every pin of the clock trees, for each mode at
@@ -248,8 +263,8 @@ endef
 clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_WORK)/reports/clock
 	@status=0; for corner in slow typ fast; do \
-		$(call clock_session,func,$(CLOCK_STAGE),constraints/situla_rob_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
-		$(call clock_session,shift,$(CLOCK_STAGE),constraints/situla_rob_shift.sdc,$(CLOCK_STAGE)_shift_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
+		$(call clock_session,func,$(CLOCK_STAGE),$(CONSTRAINTS)_func.sdc,$(CLOCK_STAGE)_func_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
+		$(call clock_session,shift,$(CLOCK_STAGE),$(CONSTRAINTS)_shift.sdc,$(CLOCK_STAGE)_shift_$$corner.txt,$(CLOCK_RESULTS)) || status=1; \
 	done; cat $(FLOW_WORK)/reports/clock/$(CLOCK_STAGE)_*.txt; exit $$status
 
 # Passes only when the report rejects both bad cases: a clock slew limit that the
@@ -263,7 +278,7 @@ clock-report-bad: $(FLOW_RESULTS)/4_cts.odb
 	@grep -q '^  FAIL slew' $(FLOW_WORK)/reports/clock/bad_limit.txt
 	BAD_IN=$(FLOW_RESULTS)/4_cts.odb BAD_OUT=$(FLOW_WORK)/checks/4_cts_late_macro.odb \
 		openroad -no_init -no_splash -exit tests/cases/clock_late_macro.tcl > $(FLOW_WORK)/checks/clock_late_macro.log 2>&1
-	@corner=fast; if $(call clock_session,func,4_cts_late_macro,constraints/situla_rob_func.sdc,bad_lead.txt,$(FLOW_WORK)/checks); then \
+	@corner=fast; if $(call clock_session,func,4_cts_late_macro,$(CONSTRAINTS)_func.sdc,bad_lead.txt,$(FLOW_WORK)/checks); then \
 		cat $(FLOW_WORK)/reports/clock/bad_lead.txt; echo "clock_report.tcl accepted the late macro branch"; exit 1; fi
 	@cat $(FLOW_WORK)/reports/clock/bad_lead.txt
 	@grep -q '^  FAIL lead' $(FLOW_WORK)/reports/clock/bad_lead.txt
@@ -279,17 +294,36 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 	@mkdir -p $(FLOW_WORK)/reports/stages
 	@for corner in slow fast; do \
 		STAGE_LIBS="$$($(CLOCK_LIB_LIST))" STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(FLOW_RESULTS)/$(STAGE).sdc \
-		STAGE_PARASITICS=$(STAGE_PARASITICS) STAGE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		STAGE_PARASITICS=$(STAGE_PARASITICS) STAGE_CORNER=$$corner STAGE_FLOW_SDC=$(CONSTRAINTS)_flow.sdc \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/stage_timing.tcl \
 		> $(FLOW_WORK)/reports/stages/$(STAGE)_$$corner.txt 2>&1 || exit 1; \
 		grep -E '^(stage|worst slack|tns|Design area|cells)' $(FLOW_WORK)/reports/stages/$(STAGE)_$$corner.txt; \
+	done
+
+# ENDPOINT CLASSES
+# The worst CLASS_COUNT setup endpoints of a stage at SS by class, and after the
+# tree the clock arrivals of the completion registers, the status rows and their
+# gates at SS and FF (scripts/endpoint_classes.tcl).
+CLASS_COUNT ?= 200
+
+.PHONY: endpoint-classes
+endpoint-classes: $(FLOW_RESULTS)/$(STAGE).odb
+	@mkdir -p $(FLOW_WORK)/reports/classes
+	@for corner in slow fast; do \
+		CLASS_LIBS="$$($(CLOCK_LIB_LIST))" CLASS_ODB=$(FLOW_RESULTS)/$(STAGE).odb CLASS_SDC=$(CONSTRAINTS)_func.sdc \
+		CLASS_PARASITICS=$(STAGE_PARASITICS) CLASS_CORNER=$$corner CLASS_COUNT=$(CLASS_COUNT) \
+		CLASS_OUT=$(FLOW_WORK)/reports/classes/$(STAGE)_$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/endpoint_classes.tcl \
+		> $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt 2>&1 || { tail -20 $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt; exit 1; }; \
+		sed -n '/^endpoint_classes:/p; /^class  /,/^$$/p; /^clock pins/,/^$$/p' $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt; \
 	done
 
 # REPORTS
 .PHONY: place-report
 place-report: $(FLOW_RESULTS)/3_place.odb
 	SLOW_LIB_FILES="$$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \
-		PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(CONSTRAINTS)_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/report_place_timing.tcl \
 		> $(FLOW_WORK)/reports/place_timing.txt
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/reports/place_boxes.txt \

@@ -6,16 +6,16 @@
 # the early view hold. Next to the committed SDC files, which need the sign-off
 # tools' sdc.tcl, go self-contained ones for each mode and corner
 # (scripts/resolve_sdc.tcl).
-VIEWS ?= $(FLOW_WORK)/../views
+VIEWS ?= $(FLOW_WORK)/../views$(GRADE_SUFFIX)
 VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEW_WORK ?= build/handoff/views
+VIEW_WORK ?= $(HANDOFF)/views
 VIEW_LIB_LIST = $(CLOCK_LIB_LIST)
 VIEW_CORNERS = slow typ fast
 VIEW_SESSION = openroad -no_init -no_splash -threads 3 -exit scripts/write_views.tcl
 
 define view_session
 	VIEW=$(1) VIEW_CORNER=$$corner VIEW_LIBS="$$($(VIEW_LIB_LIST))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
-		VIEW_SDC=constraints/situla_rob_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
+		VIEW_SDC=$(CONSTRAINTS)_func.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
 		VIEW_DELAYS=$(VIEW_WORK)/delays_$$corner VIEW_OUT=$(2) $(VIEW_SESSION) > $(3) 2>&1 || { cat $(3); exit 1; }
 endef
 
@@ -36,8 +36,8 @@ views: $(VIEW_RESULTS)/6_final.gds
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/situla_rob.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/situla_rob.v
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
-	cp constraints/situla_rob_func.sdc $(VIEWS)/situla_rob_func.sdc
-	cp constraints/situla_rob_shift.sdc $(VIEWS)/situla_rob_shift.sdc
+	cp $(CONSTRAINTS)_func.sdc $(VIEWS)/situla_rob_func.sdc
+	cp $(CONSTRAINTS)_shift.sdc $(VIEWS)/situla_rob_shift.sdc
 	@corner=slow; $(call view_session,lef,$(VIEWS)/situla_rob.lef,$(VIEWS)/lef.log)
 	@for corner in $(VIEW_CORNERS); do \
 		delays=$(VIEW_WORK)/delays_$$corner; model=$(VIEW_WORK)/situla_rob_$$corner; \
@@ -54,7 +54,7 @@ views: $(VIEW_RESULTS)/6_final.gds
 		rm -f $$delays*.sdf; \
 	done
 	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
-		$(call resolve_session,resolve,constraints/situla_rob_$$mode.sdc,$(VIEWS)/situla_rob_$${mode}_$$corner.sdc,$(VIEW_WORK)/sdc_$${mode}_$$corner); \
+		$(call resolve_session,resolve,$(CONSTRAINTS)_$$mode.sdc,$(VIEWS)/situla_rob_$${mode}_$$corner.sdc,$(VIEW_WORK)/sdc_$${mode}_$$corner); \
 	done; done
 	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef \
 		$(foreach corner,$(VIEW_CORNERS),situla_rob_$(corner).lib situla_rob_$(corner)_early.lib \
@@ -67,7 +67,7 @@ views: $(VIEW_RESULTS)/6_final.gds
 # sign-off judges. Every check reads a copy of that database, since the flow may be
 # writing next to it. views-check runs them all, views-check-bad shows each one
 # rejecting its bad case.
-HANDOFF = build/handoff
+HANDOFF = build/handoff$(GRADE_SUFFIX)
 HANDOFF_DESIGN ?= $(ECO_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_COPY = $(HANDOFF)/design/6_final.odb
@@ -162,7 +162,7 @@ HANDOFF_EXCLUDED = fabric_rst_n core_clk core_rst_n fabric_clk
 
 define block_slack
 	PORT_LIBS="$$($(CLOCK_LIB_LIST))" PORT_ODB=$(HANDOFF_COPY) PORT_SPEF=$(VIEWS)/situla_rob.spef \
-		PORT_SDC=constraints/situla_rob_func.sdc PORT_EXCLUDED="$(or $(2),$(HANDOFF_EXCLUDED))" PORT_CORNER=$$corner PORT_OUT=$(1) \
+		PORT_SDC=$(CONSTRAINTS)_func.sdc PORT_EXCLUDED="$(or $(2),$(HANDOFF_EXCLUDED))" PORT_CORNER=$$corner PORT_OUT=$(1) \
 		openroad $(HANDOFF_SESSION) scripts/block_port_slack.tcl > $(1)/block_$$corner.log 2>&1 \
 		|| { cat $(1)/block_$$corner.log; exit 1; }; \
 	grep '^block_port_slack:' $(1)/block_$$corner.log
@@ -273,7 +273,7 @@ sdc-check: handoff-design
 # setup and hold slack and the design's worst slack must equal the committed SDC's.
 define sdc_resolved_check
 	status=0; \
-	$(call resolve_session,resolve,constraints/situla_rob_$$mode.sdc,$(1)/committed_$${mode}_$$corner.sdc,$(1)/committed_$${mode}_$$corner); \
+	$(call resolve_session,resolve,$(CONSTRAINTS)_$$mode.sdc,$(1)/committed_$${mode}_$$corner.sdc,$(1)/committed_$${mode}_$$corner); \
 	cmp -s $(1)/committed_$${mode}_$$corner.sdc $(2) \
 		|| { echo "MISS $(2) is not the file that the committed SDC resolves to"; status=1; }; \
 	RESOLVE_LIBS="$$($(VIEW_LIB_LIST))" RESOLVE_NETLIST=$(VIEWS)/situla_rob.v RESOLVE_SPEF=$(VIEWS)/situla_rob.spef \
@@ -303,9 +303,9 @@ sdc-resolved-check-bad: handoff-design
 	@grep -q '^MISS (design) hold: ' $(HANDOFF)/bad/sdc/compare_func_fast.log
 	@grep -q '^MISS dispatch_valid setup: ' $(HANDOFF)/bad/sdc/compare_func_fast.log
 	@mkdir -p $(HANDOFF)/bad/sdc/sourced
-	@mode=func; corner=fast; if ( $(call sdc_resolved_check,$(HANDOFF)/bad/sdc/sourced,constraints/situla_rob_func.sdc) ); then \
-		echo "sdc-resolved-check accepted constraints/situla_rob_func.sdc"; exit 1; fi
-	@grep -q '^MISS .*situla_rob_func.sdc still needs sdc.tcl: source /opt/signoff/sdc.tcl' $(HANDOFF)/bad/sdc/sourced/view_func_fast.log
+	@mode=func; corner=fast; if ( $(call sdc_resolved_check,$(HANDOFF)/bad/sdc/sourced,$(CONSTRAINTS)_func.sdc) ); then \
+		echo "sdc-resolved-check accepted $(CONSTRAINTS)_func.sdc"; exit 1; fi
+	@grep -q '^MISS .*$(notdir $(CONSTRAINTS))_func.sdc still needs sdc.tcl: source /opt/signoff/sdc.tcl' $(HANDOFF)/bad/sdc/sourced/view_func_fast.log
 
 # Passes only when the check rejects tests/cases/sdc_unmatched.sdc.
 sdc-check-bad: handoff-design

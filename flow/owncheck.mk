@@ -56,7 +56,7 @@ clock-report-shift-bad:
 		$(FLOW_WORK)/reports/clock/bad_gate.txt
 	BAD_IN=$(CLOCK_BAD_RESULTS)/6_final.odb BAD_OUT=$(FLOW_WORK)/checks/6_final_clock_cut.odb \
 		openroad -no_init -no_splash -threads 1 -exit tests/cases/clock_register_cut.tcl > $(FLOW_WORK)/checks/clock_register_cut.log 2>&1
-	@corner=slow; if $(call clock_session,shift,6_final_clock_cut,constraints/situla_rob_shift.sdc,bad_cut.txt,$(FLOW_WORK)/checks); then \
+	@corner=slow; if $(call clock_session,shift,6_final_clock_cut,$(CONSTRAINTS)_shift.sdc,bad_cut.txt,$(FLOW_WORK)/checks); then \
 		cat $(FLOW_WORK)/reports/clock/bad_cut.txt; echo "clock_report.tcl accepted the register off its clock tree"; exit 1; fi
 	@cat $(FLOW_WORK)/reports/clock/bad_cut.txt
 	@grep -q '^  FAIL 1 registers are reached by no clock' $(FLOW_WORK)/reports/clock/bad_cut.txt
@@ -66,7 +66,7 @@ clock-report-shift-bad:
 # times out, cannot run or gives another result fails the target. SBY takes the paths in [files] from the
 # folder it runs in, so it runs in tests/formal.
 FORMAL_WORK = $(CHECK_WORK)/formal
-FORMAL_MUTANT = build/formal/mutant
+FORMAL_MUTANT = build/formal$(GRADE_SUFFIX)/mutant
 FORMAL_TIMEOUT ?= 3600
 
 # The mutated rows of rob_status.sv, in a copy that the status proof reads as module rob_status_mutant

@@ -2,7 +2,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(PLACED_ODB)
-read_sdc constraints/situla_rob_func.sdc
+read_sdc $::env(PLACED_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

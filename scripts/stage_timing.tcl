@@ -22,7 +22,7 @@ if {[file exists $::env(STAGE_PARASITICS)]} {
 # After the tree the constraints are read again, once the parasitics are known.
 if {![string match {[123]_*} [file tail $::env(STAGE_ODB)]]} {
   source [file join [file dirname [info script]] .. flow timing_setup.tcl]
-  read_timing_constraints [file join [file dirname [info script]] .. constraints situla_rob_flow.sdc] \
+  read_timing_constraints $::env(STAGE_FLOW_SDC) \
     "stage [file tail $::env(STAGE_ODB)], $::env(STAGE_PARASITICS)"
   add_clock_gate_margin 0
 }
