@@ -55,7 +55,7 @@ Clocks, resets and test
      - in
      - 1
      -
-     - Core clock, 1176 ps (850 MHz).
+     - Core clock, 1176 ps (850 MHz), or 1052 ps in the 950 MHz grade.
    * - core_rst_n
      - in
      - 1

@@ -679,6 +679,82 @@ which the first 61 are used. Groups 61 to 63 do not exist, and a completion
 naming one of them is dropped.
 
 
+Speed grade: 950 MHz
+====================
+
+The block has a second grade with core_clk at 1052 ps (950 MHz, 1052.6 ps
+rounded down). RTL, function, macros, modes, die, pins, latency and throughput
+are those of the 850 MHz grade, and the flow builds both from the same scripts
+(``GRADE=950`` selects the grade's constraints and work folders). The fabric
+keeps 400 MHz and scan shift 100 MHz. The uncertainty stays 35 ps for setup and
+8 ps for hold, since it comes from the clock source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 850 MHz
+     - 950 MHz
+   * - core_clk
+     - 1176 ps
+     - 1052 ps
+   * - West inputs and core_rst_n (45% of the period)
+     - 530 ps
+     - 474 ps
+   * - East outputs (50% of the period)
+     - 590 ps
+     - 528 ps
+   * - Crossing bounds between the clocks
+     - 1176 ps
+     - 1052 ps
+   * - fabric_rst_n into core_clk, core_rst_n into fabric_clk
+     - 2176 ps, 1706 ps
+     - 2052 ps, 1526 ps
+
+The edges keep their share of the period, because the neighbours close at the
+same grade. Drivers and loads stay BUFx2 and 3 fF, and AHB stays at 1000 ps on
+fabric_clk.
+
+Budgets at 1052 ps, with the same assumptions as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 1052 - 35 - 35 = 982 ps. (130 + D) x 1.05 <= 982 gives D of about
+       805 ps within a region and about 780 ps across branches, or 17 to 18
+       LVT gates.
+   * - West input to first register
+     - 1052 - 474 - 35 - 35 = 508 ps, about 483 ps after derate.
+   * - Last register to east output
+     - 1052 - 528 - 35 = 489 ps, about 465 ps after derate.
+   * - Register to clock-gate enable
+     - About 780 - 150 - 35 = 595 ps of logic.
+   * - core_rst_n to clock-gate enable
+     - 508 ps less the gate's early clock (up to about 190 ps at SS), so
+       about 280 ps from the pin to the enable.
+   * - Macro read to payload buffer
+     - 1052 + 100 - 240 - 35 - 35 = 842 ps, about 800 ps after derate
+       (estimate, typical-only macro model).
+   * - Register to macro input
+     - 1052 - 100 - 130 - 35 - 50 = 737 ps.
+
+The minimum reset lengths stay in cycles. core_rst_n needs four fabric_clk
+cycles (10 ns), which is 9.5 core_clk cycles at 1052 ps, so the 16 cycles
+(16.8 ns) leave a margin of about 2.7 fabric_clk cycles. fabric_rst_n stays 8
+fabric_clk cycles, and the core half enters reset within three core_clk edges
+(3.2 ns).
+
+The die is that of the 850 MHz grade, 169.560 x 107.730 um, and is an input of
+the grade's floorplan (``flow/outline_fixed.tcl``) instead of being derived
+from its netlist. The floorplan log gives the starting utilization on that
+outline.
+
+
 Reference model
 ===============
 

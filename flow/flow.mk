@@ -307,8 +307,11 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 # gates at SS and FF (scripts/endpoint_classes.tcl).
 CLASS_COUNT ?= 200
 
+# Both read a finished stage and never start the flow, since a stage key also
+# holds the thread count.
 .PHONY: endpoint-classes
-endpoint-classes: $(FLOW_RESULTS)/$(STAGE).odb
+endpoint-classes:
+	@test -f $(FLOW_RESULTS)/$(STAGE).odb || { echo "no database at $(FLOW_RESULTS)/$(STAGE).odb"; exit 1; }
 	@mkdir -p $(FLOW_WORK)/reports/classes
 	@for corner in slow fast; do \
 		CLASS_LIBS="$$($(CLOCK_LIB_LIST))" CLASS_ODB=$(FLOW_RESULTS)/$(STAGE).odb CLASS_SDC=$(CONSTRAINTS)_func.sdc \
@@ -318,6 +321,23 @@ endpoint-classes: $(FLOW_RESULTS)/$(STAGE).odb
 		> $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt 2>&1 || { tail -20 $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt; exit 1; }; \
 		sed -n '/^endpoint_classes:/p; /^class  /,/^$$/p; /^clock pins/,/^$$/p' $(FLOW_WORK)/reports/classes/$(STAGE)_$$corner.txt; \
 	done
+
+# The classes on the global-route stage's own routes. The stage runs again in a
+# scratch folder from the tree stage's database, with the report after its repair
+# (scripts/grt_classes.tcl), and the work folder's own results stay as they are.
+CLASS_WORK = $(FLOW_WORK)/classes_grt
+
+.PHONY: grt-classes
+grt-classes:
+	@test -f $(FLOW_RESULTS)/4_cts.odb || { echo "no database at $(FLOW_RESULTS)/4_cts.odb"; exit 1; }
+	rm -rf $(CLASS_WORK) && mkdir -p $(CLASS_WORK)/results/asap7/situla_rob/base $(FLOW_WORK)/reports/classes
+	cp -r $(FLOW_WORK)/libraries $(CLASS_WORK)/
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CLASS_WORK)/results/asap7/situla_rob/base/
+	CLASS_CORNER=slow CLASS_COUNT=$(CLASS_COUNT) CLASS_OUT=$(FLOW_WORK)/reports/classes/5_1_grt_stage \
+		$(subst WORK_HOME=$(abspath $(FLOW_WORK)),WORK_HOME=$(abspath $(CLASS_WORK)),$(ORFS_ROUTE)) \
+		POST_GLOBAL_ROUTE_TCL=$(abspath scripts/grt_classes.tcl) do-grt
+	cp $(CLASS_WORK)/logs/asap7/situla_rob/base/5_1_grt.log $(FLOW_WORK)/reports/classes/5_1_grt_stage.txt
+	@sed -n '/^endpoint_classes:/p; /^class  /,/^$$/p; /^clock pins/,/^$$/p' $(FLOW_WORK)/reports/classes/5_1_grt_stage.txt
 
 # REPORTS
 .PHONY: place-report

@@ -1,33 +1,44 @@
-foreach lib $::env(CLASS_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(CLASS_ODB)
-read_sdc $::env(CLASS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# PARASITICS
-# Placement has ideal clocks. After the tree the clocks are propagated, and the
-# global routes are made again as the flow made them, since the database keeps none.
-set stage [file rootname [file tail $::env(CLASS_ODB)]]
-set tree_built [expr {![string match {[123]_*} $stage]}]
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
-if {$::env(CLASS_PARASITICS) eq "global"} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  source [file join [file dirname [info script]] .. flow grt_layers.tcl]
-  set_routing_layers -signal M2-M7 -clock M5-M7
-  global_route
-  estimate_parasitics -global_routing
+# DESIGN AND PARASITICS
+# Placement has ideal clocks, and after the tree the clocks are propagated. Without
+# CLASS_ODB the script runs inside the global-route stage, on that session's own
+# design, constraints and routes (make grt-classes).
+if {[info exists ::env(CLASS_ODB)]} {
+  foreach lib $::env(CLASS_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(CLASS_ODB)
+  read_sdc $::env(CLASS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set stage [file rootname [file tail $::env(CLASS_ODB)]]
+  set parasitics $::env(CLASS_PARASITICS)
+  set tree_built [expr {![string match {[123]_*} $stage]}]
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[file exists $parasitics]} {
+    read_spef $parasitics
+  } elseif {$parasitics eq "global"} {
+    # The database keeps no global routes, so they are made again. This second
+    # route reads 30 to 50 ps worse at SS than the stage's own session.
+    source [file join [file dirname [info script]] .. flow grt_layers.tcl]
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    pin_access
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  if {$tree_built} {
+    source [file join [file dirname [info script]] .. flow timing_setup.tcl]
+    read_timing_constraints $::env(CLASS_SDC) "$stage, $parasitics"
+  }
 } else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set stage "global route stage"
+  set parasitics global
+  set tree_built 1
 }
-if {$tree_built} {
-  source [file join [file dirname [info script]] .. flow timing_setup.tcl]
-  read_timing_constraints $::env(CLASS_SDC) "$stage, $::env(CLASS_PARASITICS)"
-}
-puts "endpoint_classes: $stage, corner $::env(CLASS_CORNER), parasitics $::env(CLASS_PARASITICS)"
+puts "endpoint_classes: $stage, corner $::env(CLASS_CORNER), parasitics $parasitics"
 
 # CLASSES
 # A path's class follows from its start and end. The first rule that matches wins.
