@@ -339,6 +339,17 @@ grt-classes:
 	cp $(CLASS_WORK)/logs/asap7/situla_rob/base/5_1_grt.log $(FLOW_WORK)/reports/classes/5_1_grt_stage.txt
 	@sed -n '/^endpoint_classes:/p; /^class  /,/^$$/p; /^clock pins/,/^$$/p' $(FLOW_WORK)/reports/classes/5_1_grt_stage.txt
 
+# LEAKAGE
+# Leakage of the final database at TT, in total and by threshold voltage.
+.PHONY: leakage-report
+leakage-report:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "no database at $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@mkdir -p $(FLOW_WORK)/reports
+	@corner=typ; LEAKAGE_LIBS="$$($(CLOCK_LIB_LIST))" LEAKAGE_ODB=$(ECO_RESULTS)/6_final.odb \
+		LEAKAGE_SDC=$(CONSTRAINTS)_func.sdc openroad -no_init -no_splash -exit scripts/leakage.tcl \
+		> $(FLOW_WORK)/reports/leakage_typ.txt 2>&1 || { tail -5 $(FLOW_WORK)/reports/leakage_typ.txt; exit 1; }
+	@sed -n '/^Group/,/^Total/p; /^flavour/,$$p' $(FLOW_WORK)/reports/leakage_typ.txt
+
 # REPORTS
 .PHONY: place-report
 place-report: $(FLOW_RESULTS)/3_place.odb
