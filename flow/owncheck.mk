@@ -66,7 +66,7 @@ clock-report-shift-bad:
 # times out, cannot run or gives another result fails the target. SBY takes the paths in [files] from the
 # folder it runs in, so it runs in tests/formal.
 FORMAL_WORK = $(CHECK_WORK)/formal
-FORMAL_MUTANT = build/formal$(GRADE_SUFFIX)/mutant
+FORMAL_MUTANT = build/formal/mutant
 FORMAL_TIMEOUT ?= 3600
 
 # The mutated rows of rob_status.sv, in a copy that the status proof reads as module rob_status_mutant

@@ -7,6 +7,7 @@ INSTANCE = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+|\w+)(\s*)\((.*?)\);", re.M | re.S
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB)")
 CONE_LEVELS = 4
+DEEPEST_LEVEL = 8
 
 
 def main():
@@ -55,9 +56,13 @@ def main():
         sys.exit(1)
     register = registers[0]
 
+    # Every reset input within CONE_LEVELS is cut. Where the repairs pushed the
+    # reset deeper, the search goes on to the first level that has one.
     cuts = []
     level = [instances[register][1]["D"]]
-    for _ in range(CONE_LEVELS):
+    for depth in range(1, DEEPEST_LEVEL + 1):
+        if cuts and depth > CONE_LEVELS:
+            break
         next_level = []
         for net in level:
             name = drivers.get(net)
@@ -72,7 +77,7 @@ def main():
                     next_level.append(input_net)
         level = next_level
     if not cuts:
-        print(f"netlist_cut_reset: no reset input within {CONE_LEVELS} levels of {register}/D")
+        print(f"netlist_cut_reset: no reset input within {DEEPEST_LEVEL} levels of {register}/D")
         sys.exit(1)
 
     # EDIT
