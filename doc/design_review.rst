@@ -247,3 +247,83 @@ they stay in the table as weaknesses of the bench.
      - Proof status_idle_done, for any inputs: the status array and the
        split of each copy give equal outputs. The covers show the done bits
        of both rows parting.
+
+
+Speed grade review (950 MHz)
+============================
+
+The 950 MHz grade (core_clk 1052 ps, *situla-rob specification*, section
+Speed grade) was reviewed in the same way, with the requirements, the plan
+of the grade and its limits. G1 to G5 are the findings. The trial is
+runs/grade-950-trial.rst, and run grade-950 is the grade's routed and
+signed-off build (runs/grade-950.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis folds the synchronous reset into up to eight levels of
+       next-state logic, and the reset also enters the clock-gate enables,
+       whose clock is up to about 190 ps early. At 1052 ps the reset paths
+       were estimated at -50 ps to the flops and -67 ps to the enables.
+     - high
+     - core_rst_n keeps its 474 ps budget. The trial at the global-route
+       stage reads +13.2 ps to the flops (7 levels) and -0.7 ps to the
+       enables with the flow's 20 ps gate margin (+19.3 ps without it), so
+       no reset restructuring or planned reset tree was built.
+     - Trial, classes core_rst_n to flops and to gate enables. Run grade-950:
+       +10.6 ps to the flops and +36.3 ps to the enables at SS
+       after the ECO, and sign-off setup +2.5 ps at SS.
+   * - G2
+     - The logic-depth budget was not recomputed for 1052 ps: about 805 ps
+       within a region and 780 ps across branches (17 to 18 LVT gates). The
+       retire split loop (19 levels), the configuration copy and the
+       dispatch status write were estimated at about 0, -6 and -47 ps.
+     - high
+     - Budgets recomputed in the specification. The trial lists every class
+       with its slack and levels: the loop is 16 levels (+72.4 ps), the
+       configuration copy 13 (+15.9 ps) and the status write 21 (+11.3 ps)
+       at the global-route stage, so no RTL change was made.
+     - Trial, class table. Run grade-950: after the ECO the loop keeps +63.7 ps, the copy
+       +92.5 ps and the status write +30.9 ps at SS.
+   * - G3
+     - Sizing and LVT cannot recover about 110 ps on the completion decode
+       (C1) if the status rows are clocked 112 ps before the completion
+       registers.
+     - high
+     - The clock arrivals were measured. At the global-route stage the rows
+       are 18.6 ps before the completion registers on average at SS, and the
+       decode keeps +10.2 ps over 11 levels, so the tree was left as built.
+       The completion registers stay 23 ps after the register mean, within
+       the 52.6 ps of the clocks check.
+     - Trial, clock arrivals at SS and FF. Run grade-950: the flow's routed database read -17.7 ps at
+       SS on four decode endpoints, where a row of thread 0 is clocked 104 ps
+       before its completion register. The ECO swapped three cells of those
+       paths to LVT, and sign-off reads +2.5 ps on the decode, the grade's
+       worst path. Port skew 38.8 ps against 52.6 ps.
+   * - G4
+     - The limits left core_rst_n's budget and the port drivers and loads to
+       the project, so a kinder budget or a stronger driver would pass.
+     - medium
+     - The grade's limits give core_rst_n 474 ps and BUFx2 drivers with 3 fF
+       on the data and reset ports. The cell count is reported against the
+       48,000-cell estimate.
+     - Sign-off of run grade-950 reads the limits file: SIGNOFF PASS with 29 checks, 42,292 logic cells
+       against the 48,000-cell estimate and the 96,000 ceiling.
+   * - G5
+     - The flow derives the die from the netlist, so a faster synthesis or an
+       RTL change would move the die and pins past the 18,267 um2 goal.
+     - medium
+     - The grade takes release 1.0's die as an input
+       (``flow/outline_fixed.tcl``) and logs the start on it. The start area
+       is 8,873.9 um2, 51.9% of the fixed core, the same as the 850 MHz
+       derivation gives, so the start area has not grown.
+     - Floorplan log and ``make check-floorplan GRADE=950`` in run
+       grade-950: starting utilization 52.21% (8,921 of 17,087
+       um2) on the fixed core, die area 18,267 um2 (goal met).

@@ -184,6 +184,33 @@ What the top must hold
   constant within a mode, as *Scan* says.
 
 
+950 MHz grade
+=============
+
+The 950 MHz grade has the same die, pins, views and modes as release 1.0, with
+core_clk at 1052 ps. Its views are written by ``make views GRADE=950`` into
+build/views_950 under the same names. The figures below come from run
+grade-950 (runs/grade-950.rst).
+
+- **Clock arrival.** From the core_clk pin the register mean is 365.5 ps at SS
+  (301.8 to 435.5), 256.0 ps at TT (212.0 to 305.6) and 194.4 ps at FF (161.5
+  to 235.3), and from the fabric_clk pin 146.9 ps at SS (130.6 to 175.1),
+  102.6 ps at TT (91.6 to 121.6) and 77.3 ps at FF (69.2 to 90.9) (clock
+  report of run grade-950, func mode).
+- **Port budgets.** West inputs and core_rst_n 474 ps, east outputs 528 ps and
+  the scan ports of core_clk the same in functional mode, AHB 1000 ps on
+  fabric_clk, all from that mean, with minimum delays of 0. The crossing bounds
+  are 1052 ps, 2052 ps from fabric_rst_n and 1526 ps from core_rst_n
+  (``constraints/situla_rob_950_func.sdc``).
+- **Hold margin.** The worst hold slack inside the block is +6.6 ps at FF,
+  +11.6 ps at TT and +8.1 ps at SS. As at 850 MHz, the top times the block
+  flat at FF rather than relying on that margin.
+- **Setup margin.** +2.5 ps at SS, on the completion decode into a status row
+  inside the block, and +151.7 ps on the worst east output.
+- **Resets.** The minimum lengths stay 16 core_clk cycles and 8 fabric_clk
+  cycles (*situla-rob specification*, section Speed grade).
+
+
 Scan
 ====
 

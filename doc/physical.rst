@@ -38,6 +38,22 @@ minutes, 20.8 GB at the peak), and ``make signoff`` adds 10 minutes for the
 sign-off command and 31 minutes for the own checks after it
 (runs/release.rst).
 
+Speed grades
+------------
+
+Every target above builds the 850 MHz grade. With ``GRADE=950`` the same
+targets build the 950 MHz grade (``flow/grade_950.mk``) in build/flow_950,
+with keys of its own, so neither grade's stages rerun for the other. The two
+grades share the RTL, the flow scripts and hooks, the power grid and its feed
+points (``signoff/situla_rob.power.toml``), the pin order and the die. The 950
+MHz grade has its own constraints (``constraints/situla_rob_950_*.sdc``), an
+ABC target of 1052 ps, its sign-off configuration
+(``signoff/situla_rob_950.toml`` with ``design_950.json``) and views in
+build/views_950. Its floorplan takes the die as an input
+(``flow/outline_fixed.tcl``, 169.560 x 107.730 um) and logs the starting
+utilization on it. The 850 MHz grade still derives the die, which gives the
+same outline while the RTL is unchanged.
+
 Constraints
 ===========
 

@@ -113,3 +113,50 @@ figures equal run release's, and every self-contained file gives each port and
 the design the same slack as the committed file, to 0.000 ps
 (runs/views-check.rst, section *Self-contained SDC*). ``make signoff`` and
 ``signoff run --release`` were not run again for it.
+
+
+950 MHz grade
+=============
+
+The 950 MHz grade (core_clk 1052 ps) is built from the RTL, flow scripts, die
+and pins of release 1.0 by ``make signoff GRADE=950``. Its design of record is
+run grade-950 (runs/grade-950.rst), one such run in a clean checkout of commit
+1491ada with an empty build folder.
+
+================================  =====================================================
+item                              value
+================================  =====================================================
+commit                            1491ada (RTL of commit 2499d1a)
+design of record                  run grade-950
+sign-off                          ``SIGNOFF PASS situla_rob_950: 29 passed``
+release bars                      ``signoff run signoff/situla_rob_950.toml --release``:
+                                  ``SIGNOFF PASS situla_rob_950: 30 passed``
+own checks                        two failed on the grade's own plumbing and pass
+                                  since on the same build (below); every other check
+                                  passed
+views                             build/views_950, written and checked in the run
+figures                           runs/signoff.csv (rows situla_rob_950),
+                                  runs/grade-950.rst
+================================  =====================================================
+
+The grade is not released as 1.1 yet, because two own checks of run
+grade-950 failed, so ``make signoff`` exited 1:
+
+- The generator of the netlist reset check's bad case
+  (``tests/cases/netlist_cut_reset.py``) found no core_rst_n input within four
+  levels of ``retire_split.flush_pending[0]``, because the grade's repairs put
+  the reset six levels deep, so the bad netlist was not built. The generator
+  now searches to eight levels. On run grade-950's build the check rejects the
+  bad netlist (``flush_valid has 1 unknown bits ... after release``), and on
+  release 1.0's netlist the generator writes the same file as before.
+- The mutant proofs of finding M3 found no mutant copy of rob_status, because
+  the grade's target wrote it to build/formal_950 while the proof reads
+  build/formal. The folder is shared again, and all ten proofs and covers pass
+  as recorded.
+
+Release 1.1 waits for one clean ``make signoff GRADE=950`` at a commit with
+both changes, which tb/pending lists.
+
+The views of the grade have the same names as release 1.0's and the same
+checks. doc/integration.rst, section *950 MHz grade*, gives what the top must
+hold for it.

@@ -130,6 +130,13 @@ shorter period from the tree stage on, and the status rows are not clocked
 112 ps early. The database went to detailed routing in run grade-950, with
 no overflow and timing within 1 ps at global route.
 
+The routed database then read -17.7 ps at SS on four completion-decode
+endpoints. On those paths the row's clock reaches it about 100 ps before the
+completion register's, counting the early arrival at SS with which setup
+captures. The table above gives late arrivals only, which show the rows 18.6
+ps early on average and hide that spread. The ECO closed the paths with three
+LVT swaps (runs/grade-950.rst).
+
 What did not hold
 -----------------
 

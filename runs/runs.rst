@@ -32,6 +32,11 @@ closure-trial    route          +9.8 (flow)  0          -4.9 SS (flow)    0     
 rebuild-1        signoff +18.0  0            +7.4 FF    0                 0, drc ok                   6,662 um2 cells
 rebuild-2        signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
 release          signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
+950-trial        place          -1.3         n/a        (ideal clocks)    n/a                         n/a              n/a
+950-trial        cts            +3.8         0          (placement est.)  n/a                         n/a              n/a
+950-trial        grt            -0.7 (flow)  -1.0       +19.2 (flow)      0                           n/a              9,438 um2
+grade-950        final          -17.7        -33.9      +3.8 (flow)       0                           0 router         n/a
+grade-950        signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
 ===============  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
@@ -70,3 +75,10 @@ views-sdc (runs/views-check.rst, section *Self-contained SDC*) is ``make
 views``, ``make views-check`` and ``make views-check-bad`` at commit a905a23
 on run release's build, which adds the self-contained SDC views; the design
 is run release's.
+
+grade-950-trial.rst records 950-trial, the 950 MHz grade's trial at commit
+1491ada (release 1.0's RTL and flow with core_clk at 1052 ps) at placement,
+the tree stage and global route, with its path classes. grade-950.rst records
+run grade-950, ``make signoff GRADE=950`` from a clean checkout of the same
+commit, whose stages up to global route repeated the trial. The 950 rows give
+setup at 1052 ps, the others at 1176 ps.

@@ -7,44 +7,65 @@ retires each thread's groups in order through eight retire slots a cycle,
 returning old physical tags to the free list and flushing one thread alone on
 a fault. Priority weights and thread enables come over an AHB-Lite port on the
 fabric clock. The block is flat, about 48,000 cells and twelve 64x64 register
-file macros, in ASAP7 with RVT and LVT cells only, at 850 MHz.
+file macros, in ASAP7 with RVT and LVT cells only. It comes in two speed
+grades from the same RTL, die and pins: 850 MHz and 950 MHz.
 
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **release 1.0, signed off.** The design of record is run release:
-one `make signoff FLOW_CORES=8` from a clean checkout of commit 663561a with
-an empty build folder, which reads `SIGNOFF PASS situla_rob: 29 passed` with
-every own check passing, and `signoff run signoff/situla_rob.toml --release`
-on that build reads `SIGNOFF PASS situla_rob: 30 passed` (runs/release.rst, doc/release.rst). The
-RTL is frozen at commit 2499d1a. The flow closes where the violations arise
-(runs/closure.rst): its own routed database is within 2.4 ps of closure, and
-the ECO changes five cells. Later commits change records and documents, and
-commit a905a23 adds self-contained SDC views, checked on run release's
-database in run views-sdc (doc/release.rst, *After release 1.0*).
+Status: **850 MHz released (1.0); 950 MHz signed off by the sign-off command,
+release 1.1 not yet made.**
+
+- **Release 1.0, 850 MHz, commit 663561a.** Run release: one
+  `make signoff FLOW_CORES=8` from a clean checkout with an empty build folder,
+  `SIGNOFF PASS situla_rob: 29 passed` with every own check passing, and
+  `signoff run signoff/situla_rob.toml --release` reads
+  `SIGNOFF PASS situla_rob: 30 passed` (runs/release.rst, doc/release.rst).
+  Commit a905a23 later added self-contained SDC views, checked on its
+  database in run views-sdc.
+- **950 MHz grade, commit 1491ada.** Run grade-950: one
+  `make signoff GRADE=950 FLOW_CORES=8` from a clean checkout with an empty
+  build folder reads `SIGNOFF PASS situla_rob_950: 29 passed`, and
+  `signoff run signoff/situla_rob_950.toml --release` on its build reads
+  `SIGNOFF PASS situla_rob_950: 30 passed` (runs/grade-950.rst). Two own
+  checks failed on the grade's plumbing, not on the design: the bad netlist of
+  the reset check was not built (its generator looked four levels deep, and
+  the grade's repairs put the reset six deep), and the M3 mutant proofs looked
+  for their mutant copy in the 850 MHz folder. Both are mended and pass on the
+  same build. Release 1.1 waits for one clean `make signoff GRADE=950` with
+  those changes (tb/pending, doc/release.rst, section *950 MHz grade*).
+
+The RTL is frozen at commit 2499d1a for both grades. The 950 MHz grade needed
+no RTL change: its trial at global route (runs/grade-950-trial.rst) met every
+class but one reset path into a clock-gate enable, within the flow's 20 ps gate
+margin, and its ECO swapped three cells to LVT for the last 17.7 ps.
 
 ## Targets and results
 
-Figures are from run release (commit 663561a, RTL of commit 2499d1a; see
-runs/release.rst and runs/signoff.csv). Timing is sign-off's, with OpenRCX
-parasitics, 5% derate on cells and nets and 10% on the macros, whose timing
-views are typical only, so paths through a macro are estimates.
+The 850 MHz figures are from run release (commit 663561a), the 950 MHz
+figures from run grade-950 (commit 1491ada), both on the RTL of commit 2499d1a
+(runs/release.rst, runs/grade-950.rst, runs/signoff.csv). Timing is
+sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on
+the macros, whose timing views are typical only, so paths through a macro and
+the power are estimates. Every TNS is 0.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk setup, func | 1176 ps | +17.9 ps at SS (TT +188.9, FF +277.0), TNS 0 | release |
-| hold, func and shift | 8 ps uncertainty | +7.5 ps at FF (SS +20.1, TT +13.4), TNS 0 | release |
-| shift mode | 10 ns | setup +5,691 ps at SS; hold as above | release |
-| fabric_clk | 2500 ps, asynchronous | met; port skew 16 ps at SS; reset-crossing bounds met by 475.3 and 886.0 ps at SS | release (views-check) |
-| west input / east output delay | 530 / 590 ps | met (in the setup figure above) | release |
-| clock tree | macros at least 50 ps ahead at FF | 62.7 to 96.6 ps at FF in both modes; skew 64 ps, port skew 36 ps, latency 365 ps, clock slew 39.3 ps | release |
-| no SLVT, RVT at least 30% | 30% of cells | no SLVT; RVT 90.2% of cells | release (cell report, runs/cell-report.rst) |
-| outline | 1.6:1, 52% at the start | die 169.560 x 107.730 um (18,267 um2, goal met), core 165.240 x 103.410 um, 52.21% | release (check-floorplan) |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7, 0 router markers, drc and lvs pass | release |
-| static IR drop | 3% per rail | 2.43% (17.0 mV) at 98.3 mW | release |
-| completion to retire | at most 5 cycles | 5 | bench, run latency |
-| sustained throughput | at least 4.0 micro-ops a cycle | 4.0 | bench, run workload |
-| cells | about 48,000, at most 96,000 | 46,771 synthesized; 53,507 placed plus taps, fill and 12 macros | release |
-| coverage | 90% of lines and branches | 349 of 349 lines, 115 of 116 branches | bench (in CI) |
+| target | 850 MHz: limit, measured (run release) | 950 MHz: limit, measured (run grade-950) |
+|---|---|---|
+| core_clk setup, func | 1176 ps: +17.9 ps at SS (TT +188.9, FF +277.0) | 1052 ps: +2.5 ps at SS (TT +181.1, FF +262.9) |
+| hold, func and shift | 8 ps uncertainty: +7.5 ps at FF (SS +20.1, TT +13.4) | 8 ps: +6.6 ps at FF (SS +8.1, TT +11.6) |
+| shift mode | 10 ns: setup +5,702 ps at SS | 10 ns: setup +5,700 ps at SS |
+| fabric_clk | 2500 ps, asynchronous: met, port skew 16 ps at SS | 2500 ps: met, port skew 16 ps at SS |
+| west input and core_rst_n / east output delay | 530 / 590 ps: met | 474 / 528 ps: met |
+| clock tree | macros at least 50 ps ahead at FF: 62.7 to 96.6 ps; skew 64, port skew 36, latency 365 ps, slew 39.3 ps | 65.2 to 97.1 ps; skew 77, port skew 39 (limit 52.6), latency 366 ps, slew 41.8 ps |
+| no SLVT, RVT at least 30% | no SLVT; RVT 90.2% of cells, 5,243 LVT | no SLVT; RVT 90.1%, 5,327 LVT |
+| leakage at TT (`make leakage-report`) | cells 10.8 uW, macros 1,546.8 uW | cells 11.0 uW, macros 1,546.8 uW |
+| outline | 1.6:1, 52% at the start: die 169.560 x 107.730 um (18,267 um2), 52.21% | the same die as a fixed input: 18,267 um2, 52.21% |
+| layers | signals M2 to M7, 0 router markers, drc and lvs pass | the same |
+| static IR drop | 3% per rail: 2.43% (17.0 mV) at 98.3 mW | 3%: 2.61% (18.3 mV) at 106.2 mW |
+| completion to retire | at most 5 cycles: 5 (bench, run latency) | at most 5: 5 |
+| sustained throughput | at least 4.0 micro-ops a cycle: 4.0 (bench, run workload) | at least 4.0: 4.0 |
+| cells | about 48,000, at most 96,000: 46,771 synthesized, 53,507 placed, 42,292 logic cells (sign-off) | 46,771 synthesized, 53,836 placed, 42,292 logic cells |
+| hold buffers | 5,058 | 4,974 |
+| coverage | 90%: 349 of 349 lines, 115 of 116 branches (CI) | the same bench and RTL |
 
 ## RTL freeze and outline
 
@@ -52,7 +73,9 @@ The RTL is frozen at commit 2499d1a. Every later commit changes only
 constraints, flow, checks and records. The freeze fixes the outline that
 `flow/outline.tcl` derives from the scan-swapped cell area with taps at 52%:
 die 169.560 x 107.730 um, die_area_um2 18,267 (core 165.240 x 103.410 um,
-17,087 um2).
+17,087 um2). The 950 MHz grade takes that die as an input
+(`flow/outline_fixed.tcl`) and logs its start on it: 8,873.9 um2, 51.9% of
+the core, the same as the 850 MHz derivation.
 
 ## Closed and open
 
@@ -73,6 +96,13 @@ Closed:
   routing, ir, power, clocks, electrical, gatesim, equiv, rtl, crossings and
   structure), the `--release` run, and every own check passing
   (runs/release.rst, doc/release.rst).
+- The 950 MHz grade, run grade-950: a flow variant (`GRADE=950`) with its own
+  constraints, sign-off configuration and work folders, one
+  `make signoff GRADE=950` from a clean checkout at commit 1491ada, SIGNOFF
+  PASS with 29 checks and the `--release` run with 30 (runs/grade-950.rst). The trial at placement and global route
+  and the class tables before and after the ECO are in
+  runs/grade-950-trial.rst and runs/grade-950.rst, and findings G1 to G5 in
+  doc/design_review.rst.
 - Own checks, each seen to fail on a bad case in tests/cases/: scan shift
   through all 17 chains, the four-state reset simulation on the RTL and on the
   final netlist with the kit's cell models, the cell report, the starting
@@ -84,6 +114,21 @@ Closed:
   them.
 
 Open (listed weaknesses; none of them fails a check):
+- Release 1.1: two own checks of run grade-950 failed on the grade's plumbing
+  (both mended and passing on the same build since), so one clean
+  `make signoff GRADE=950` is still to run before the 950 MHz grade is
+  released (tb/pending).
+- The 950 MHz grade closes with +2.5 ps of setup at SS, on the completion
+  decode into a status row whose clock arrives about 100 ps before its
+  completion register. The flow leaves that path at -17.7 ps and the ECO
+  closes it with three LVT swaps. A planned clock arrival for the status rows
+  (finding G3) was not built, because the trial did not show the need.
+- The grade's ECO route stopped twice on a pin without an access point
+  (DRT-1231) before its third try routed, 35 minutes a try.
+- A second session that global-routes a stage's database again reads 30 to
+  50 ps worse at SS than the stage's own session, for a cause not found; the
+  grade's global-route figures come from the stage's session
+  (runs/grade-950-trial.rst).
 - In the rebuilt flow the longest macro branch without a repeater (73 um)
   has 71.2 ps of clock slew at SS, above the 56 ps of the register leaves
   (runs/closure.rst).
@@ -121,8 +166,9 @@ Open (listed weaknesses; none of them fails a check):
 
 ## Building and testing
 
-The test command is `make test`: the model tests and
-`signoff run signoff/situla_rob.toml --only lock,design,bench,coverage,mutants`.
+The test command is `make test`: the model tests,
+`signoff run signoff/situla_rob.toml --only lock,design,bench,coverage,mutants`
+and the 950 MHz grade's bench (`make function-950`).
 CI (`.ci/run`) runs `make ci`, which adds the four-state reset check, the flow
 to placement, the placed-design checks, every own check against its bad case,
 and the early sign-off run.
@@ -139,6 +185,15 @@ and the early sign-off run.
 | `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
 | `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database); each has a `-bad` twin that must fail |
 | `make xcheck-netlist`, `make clock-report-shift-bad`, `make mutant-proofs` | the reset check on a gate netlist (XCHECK_NETLIST, the final one by default), the shift-mode bad cases of the clock report, and the proofs of the survivor lines; each with a `-bad` twin except the clock report's |
+
+Every target takes `GRADE=950` for the 950 MHz grade, built in build/flow_950
+with keys of its own (views in build/views_950). The grades share the RTL, the
+flow scripts and hooks, the power grid and its feed points, the pin order and
+the die. The 950 MHz grade adds `flow/grade_950.mk`, `flow/outline_fixed.tcl`,
+`constraints/situla_rob_950_*.sdc`, `signoff/situla_rob_950.toml` and
+`design_950.json`. `make signoff` without `GRADE` builds release 1.0 from
+unchanged stage keys. `make endpoint-classes`, `make grt-classes` and
+`make leakage-report` give the class tables and the leakage.
 
 Stages rerun when the content of their inputs changes, and always with
 FLOW_CORES=8 (the thread count is part of each stage's key). The build folder
