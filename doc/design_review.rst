@@ -256,7 +256,9 @@ The 950 MHz grade (core_clk 1052 ps, *situla-rob specification*, section
 Speed grade) was reviewed in the same way, with the requirements, the plan
 of the grade and its limits. G1 to G5 are the findings. The trial is
 runs/grade-950-trial.rst, and run grade-950 is the grade's routed and
-signed-off build (runs/grade-950.rst).
+signed-off build (runs/grade-950.rst). Run release-1.1 (runs/release-1.1.rst)
+built it again from a clean checkout at commit b1e147f and repeated run
+grade-950's figures, so each row's figures hold for release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -190,7 +190,9 @@ What the top must hold
 The 950 MHz grade has the same die, pins, views and modes as release 1.0, with
 core_clk at 1052 ps. Its views are written by ``make views GRADE=950`` into
 build/views_950 under the same names. The figures below come from run
-grade-950 (runs/grade-950.rst).
+grade-950 (runs/grade-950.rst), which run release-1.1, the design of record
+of release 1.1 (commit b1e147f, runs/release-1.1.rst), repeated in every
+compared figure.
 
 - **Clock arrival.** From the core_clk pin the register mean is 365.5 ps at SS
   (301.8 to 435.5), 256.0 ps at TT (212.0 to 305.6) and 194.4 ps at FF (161.5

@@ -1,6 +1,9 @@
 =========================
-situla-rob release 1.0
+situla-rob releases
 =========================
+
+Release 1.0 is the 850 MHz grade and release 1.1 the 950 MHz grade of the same
+RTL, die and pins. Each is named by its commit.
 
 Release 1.0 is the hardened situla_rob block at 850 MHz (core_clk 1176 ps,
 fabric_clk 2500 ps) in ASAP7 with RVT and LVT cells, built from the RTL frozen
@@ -115,48 +118,52 @@ the design the same slack as the committed file, to 0.000 ps
 ``signoff run --release`` were not run again for it.
 
 
-950 MHz grade
-=============
+Release 1.1: 950 MHz grade
+==========================
 
-The 950 MHz grade (core_clk 1052 ps) is built from the RTL, flow scripts, die
-and pins of release 1.0 by ``make signoff GRADE=950``. Its design of record is
-run grade-950 (runs/grade-950.rst), one such run in a clean checkout of commit
-1491ada with an empty build folder.
+Release 1.1 is the 950 MHz grade (core_clk 1052 ps, fabric_clk 2500 ps),
+built from the RTL, flow scripts, die and pins of release 1.0 by
+``make signoff GRADE=950``, with the grade's constraints, sign-off
+configuration and work folders (``flow/grade_950.mk``).
 
 ================================  =====================================================
 item                              value
 ================================  =====================================================
-commit                            1491ada (RTL of commit 2499d1a)
-design of record                  run grade-950
+release commit                    b1e147f
+design of record                  run release-1.1 (runs/release-1.1.rst)
+how it was built                  ``make signoff GRADE=950 FLOW_CORES=8
+                                  SIGNOFF_RECORD=--record`` in a clean checkout of the
+                                  release commit with an empty build folder, in one
+                                  run of 3 h 34 min
 sign-off                          ``SIGNOFF PASS situla_rob_950: 29 passed``
 release bars                      ``signoff run signoff/situla_rob_950.toml --release``:
-                                  ``SIGNOFF PASS situla_rob_950: 30 passed``
-own checks                        two failed on the grade's own plumbing and pass
-                                  since on the same build (below); every other check
-                                  passed
+                                  ``SIGNOFF PASS situla_rob_950: 30 passed``, in 370 s,
+                                  with tb/pending empty
+own checks                        every own check of ``make signoff`` passed
 views                             build/views_950, written and checked in the run
 figures                           runs/signoff.csv (rows situla_rob_950),
-                                  runs/grade-950.rst
+                                  runs/grade-950.rst, runs/release-1.1.rst
 ================================  =====================================================
 
-The grade is not released as 1.1 yet, because two own checks of run
-grade-950 failed, so ``make signoff`` exited 1:
+The views have the same names as release 1.0's, in build/views_950, and the
+same checks (``make views-check GRADE=950``, ``make views-check-bad
+GRADE=950``). doc/integration.rst, section *950 MHz grade*, gives what the
+top must hold for it. What was and was not run is as for release 1.0 above,
+with the grade's bench (``make function-950``) in CI.
+
+Run grade-950, the first clean run of the grade at commit 1491ada, passed the
+sign-off command and the release bars, but two own checks failed on the
+grade's own plumbing, so ``make signoff`` exited 1:
 
 - The generator of the netlist reset check's bad case
   (``tests/cases/netlist_cut_reset.py``) found no core_rst_n input within four
-  levels of ``retire_split.flush_pending[0]``, because the grade's repairs put
-  the reset six levels deep, so the bad netlist was not built. The generator
-  now searches to eight levels. On run grade-950's build the check rejects the
-  bad netlist (``flush_valid has 1 unknown bits ... after release``), and on
-  release 1.0's netlist the generator writes the same file as before.
+  levels of ``retire_split.flush_pending[0]``, where the grade's repairs put
+  it six levels deep. It now searches to eight levels, and on release 1.0's
+  netlist it writes the same file as before.
 - The mutant proofs of finding M3 found no mutant copy of rob_status, because
   the grade's target wrote it to build/formal_950 while the proof reads
-  build/formal. The folder is shared again, and all ten proofs and covers pass
-  as recorded.
+  build/formal. The folder is shared again.
 
-Release 1.1 waits for one clean ``make signoff GRADE=950`` at a commit with
-both changes, which tb/pending lists.
-
-The views of the grade have the same names as release 1.0's and the same
-checks. doc/integration.rst, section *950 MHz grade*, gives what the top must
-hold for it.
+Run release-1.1 ran with both changes (commit ad450c4 and later). Its flow,
+ECO and sign-off figures equal run grade-950's in every compared digit, and
+both checks passed in it.

@@ -187,5 +187,6 @@ Both failures are in the grade's test plumbing, not in the design:
   prove in 437 s, cover in 79 s).
 
 The Liberty residual is 4.2 ps on one flush port at FF, against 3.0 ps in
-release 1.0. Release 1.1 waits for one clean ``make signoff GRADE=950`` with
-both changes (tb/pending).
+release 1.0. Run release-1.1 (runs/release-1.1.rst) is the clean
+``make signoff GRADE=950`` with both changes, at commit b1e147f: every own
+check passed, and it repeated this run's figures.

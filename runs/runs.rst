@@ -37,6 +37,7 @@ release          signoff +17.9  0            +7.5 FF    0                 0, drc
 950-trial        grt            -0.7 (flow)  -1.0       +19.2 (flow)      0                           n/a              9,438 um2
 grade-950        final          -17.7        -33.9      +3.8 (flow)       0                           0 router         n/a
 grade-950        signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
+release-1.1      signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
 ===============  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
@@ -80,5 +81,8 @@ grade-950-trial.rst records 950-trial, the 950 MHz grade's trial at commit
 1491ada (release 1.0's RTL and flow with core_clk at 1052 ps) at placement,
 the tree stage and global route, with its path classes. grade-950.rst records
 run grade-950, ``make signoff GRADE=950`` from a clean checkout of the same
-commit, whose stages up to global route repeated the trial. The 950 rows give
+commit, whose stages up to global route repeated the trial. release-1.1.rst
+records run release-1.1, the same command from a clean checkout of commit
+b1e147f and ``signoff run --release`` on its build: release 1.1, which
+repeated run grade-950 in every compared figure. The 950 rows give
 setup at 1052 ps, the others at 1176 ps.

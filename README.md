@@ -12,8 +12,8 @@ grades from the same RTL, die and pins: 850 MHz and 950 MHz.
 
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
-Status: **850 MHz released (1.0); 950 MHz signed off by the sign-off command,
-release 1.1 not yet made.**
+Status: **850 MHz released (1.0, commit 663561a); 950 MHz released (1.1,
+commit b1e147f).**
 
 - **Release 1.0, 850 MHz, commit 663561a.** Run release: one
   `make signoff FLOW_CORES=8` from a clean checkout with an empty build folder,
@@ -22,17 +22,14 @@ release 1.1 not yet made.**
   `SIGNOFF PASS situla_rob: 30 passed` (runs/release.rst, doc/release.rst).
   Commit a905a23 later added self-contained SDC views, checked on its
   database in run views-sdc.
-- **950 MHz grade, commit 1491ada.** Run grade-950: one
+- **Release 1.1, 950 MHz, commit b1e147f.** Run release-1.1: one
   `make signoff GRADE=950 FLOW_CORES=8` from a clean checkout with an empty
-  build folder reads `SIGNOFF PASS situla_rob_950: 29 passed`, and
-  `signoff run signoff/situla_rob_950.toml --release` on its build reads
-  `SIGNOFF PASS situla_rob_950: 30 passed` (runs/grade-950.rst). Two own
-  checks failed on the grade's plumbing, not on the design: the bad netlist of
-  the reset check was not built (its generator looked four levels deep, and
-  the grade's repairs put the reset six deep), and the M3 mutant proofs looked
-  for their mutant copy in the 850 MHz folder. Both are mended and pass on the
-  same build. Release 1.1 waits for one clean `make signoff GRADE=950` with
-  those changes (tb/pending, doc/release.rst, section *950 MHz grade*).
+  build folder, `SIGNOFF PASS situla_rob_950: 29 passed` with every own check
+  passing, and `signoff run signoff/situla_rob_950.toml --release` reads
+  `SIGNOFF PASS situla_rob_950: 30 passed` (runs/release-1.1.rst,
+  doc/release.rst). It repeated run grade-950 (commit 1491ada,
+  runs/grade-950.rst) in every compared figure; that earlier run had failed two
+  own checks on the grade's test plumbing, mended since.
 
 The RTL is frozen at commit 2499d1a for both grades. The 950 MHz grade needed
 no RTL change: its trial at global route (runs/grade-950-trial.rst) met every
@@ -42,13 +39,15 @@ margin, and its ECO swapped three cells to LVT for the last 17.7 ps.
 ## Targets and results
 
 The 850 MHz figures are from run release (commit 663561a), the 950 MHz
-figures from run grade-950 (commit 1491ada), both on the RTL of commit 2499d1a
-(runs/release.rst, runs/grade-950.rst, runs/signoff.csv). Timing is
+figures from run release-1.1 (commit b1e147f), equal to those of run grade-950
+(commit 1491ada) in every compared digit, both grades on the RTL of commit
+2499d1a (runs/release.rst, runs/release-1.1.rst, runs/grade-950.rst,
+runs/signoff.csv). Timing is
 sign-off's, with OpenRCX parasitics, 5% derate on cells and nets and 10% on
 the macros, whose timing views are typical only, so paths through a macro and
 the power are estimates. Every TNS is 0.
 
-| target | 850 MHz: limit, measured (run release) | 950 MHz: limit, measured (run grade-950) |
+| target | 850 MHz: limit, measured (run release) | 950 MHz: limit, measured (run release-1.1) |
 |---|---|---|
 | core_clk setup, func | 1176 ps: +17.9 ps at SS (TT +188.9, FF +277.0) | 1052 ps: +2.5 ps at SS (TT +181.1, FF +262.9) |
 | hold, func and shift | 8 ps uncertainty: +7.5 ps at FF (SS +20.1, TT +13.4) | 8 ps: +6.6 ps at FF (SS +8.1, TT +11.6) |
@@ -96,10 +95,11 @@ Closed:
   routing, ir, power, clocks, electrical, gatesim, equiv, rtl, crossings and
   structure), the `--release` run, and every own check passing
   (runs/release.rst, doc/release.rst).
-- The 950 MHz grade, run grade-950: a flow variant (`GRADE=950`) with its own
-  constraints, sign-off configuration and work folders, one
-  `make signoff GRADE=950` from a clean checkout at commit 1491ada, SIGNOFF
-  PASS with 29 checks and the `--release` run with 30 (runs/grade-950.rst). The trial at placement and global route
+- Release 1.1, the 950 MHz grade: a flow variant (`GRADE=950`) with its own
+  constraints, sign-off configuration and work folders. Run release-1.1, one
+  `make signoff GRADE=950` from a clean checkout at commit b1e147f, SIGNOFF
+  PASS with 29 checks, the `--release` run with 30 and every own check
+  passing (runs/release-1.1.rst, doc/release.rst). The trial at placement and global route
   and the class tables before and after the ECO are in
   runs/grade-950-trial.rst and runs/grade-950.rst, and findings G1 to G5 in
   doc/design_review.rst.
@@ -109,22 +109,21 @@ Closed:
   utilization, the clock report at SS, TT and FF in both modes (every
   register, and the macro lead of finding R12 at FF), the mutant proofs, and
   the view checks (`make views-check`: LEF read into a top, Liberty late and
-  early views within 3.0 ps of the block at every port group and corner,
+  early views within 3.0 ps of the block at every port group and corner at
+  850 MHz and within 4.2 ps at 950 MHz, against a tolerance of 5 ps,
   netlist, SPEF and SDC, runs/views-check.rst). `make signoff` runs all of
   them.
 
 Open (listed weaknesses; none of them fails a check):
-- Release 1.1: two own checks of run grade-950 failed on the grade's plumbing
-  (both mended and passing on the same build since), so one clean
-  `make signoff GRADE=950` is still to run before the 950 MHz grade is
-  released (tb/pending).
 - The 950 MHz grade closes with +2.5 ps of setup at SS, on the completion
   decode into a status row whose clock arrives about 100 ps before its
   completion register. The flow leaves that path at -17.7 ps and the ECO
   closes it with three LVT swaps. A planned clock arrival for the status rows
   (finding G3) was not built, because the trial did not show the need.
 - The grade's ECO route stopped twice on a pin without an access point
-  (DRT-1231) before its third try routed, 35 minutes a try.
+  (DRT-1231), each time on a flop pin that the ECO did not touch, before its
+  third try routed: in runs grade-950 and release-1.1 alike, 25 to 35 minutes
+  a try (runs/release-1.1.rst).
 - A second session that global-routes a stage's database again reads 30 to
   50 ps worse at SS than the stage's own session, for a cause not found; the
   grade's global-route figures come from the stage's session
@@ -140,10 +139,11 @@ Open (listed weaknesses; none of them fails a check):
 - An ECO of about 100 hold buffers did not route in closure-trial: the
   router stopped on a pin without an access point in each of three tries,
   each time on another pin (runs/closure.rst).
-- Hold at FF is +7.5 ps in the block alone. A flat timing run of the top can
+- Hold at FF is +7.5 ps (850 MHz) and +6.6 ps (950 MHz) in the block alone. A flat timing run of the top can
   read hold inside the block a few ps worse, and none was run
   (doc/integration.rst, *What the top must hold*).
-- The Liberty views read up to 3.0 ps optimistic at some ports and cannot
+- The Liberty views read up to 3.0 ps (850 MHz) and 4.2 ps (950 MHz)
+  optimistic at some ports and cannot
   carry the two reset bounds with -ignore_clock_latency
   (doc/integration.rst).
 - The committed SDC files source the sign-off tools' sdc.tcl for their port
