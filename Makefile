@@ -28,9 +28,10 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/owncheck.mk
 include flow/handoff.mk
+include flow/probe.mk
 
 ci: test xcheck xcheck-bad place check-place check-floorplan check-floorplan-bad check-no-slvt-bad \
-	cell-report cell-report-bad scan-sim scan-sim-bad mutant-proofs-bad early
+	cell-report cell-report-bad scan-sim scan-sim-bad check-spares check-spares-bad mutant-proofs-bad early
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own
@@ -45,6 +46,9 @@ signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_DESIGN=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-spares-bad CHECK_DESIGN=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory route-probe || status=1; \
 	$(MAKE) --no-print-directory cell-report CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim CHECK_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS) || status=1; \

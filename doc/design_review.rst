@@ -329,3 +329,76 @@ grade-950's figures, so each row's figures hold for release 1.1.
      - Floorplan log and ``make check-floorplan GRADE=950`` in run
        grade-950: starting utilization 52.21% (8,921 of 17,087
        um2) on the fixed core, die area 18,267 um2 (goal met).
+
+Spare cells and metal-only change review
+========================================
+
+Release 1.2 is the base of both grades with a field of spare cells and a
+timing reserve, and release 1.3 makes the first change on it in metal and vias
+only: a write transfer to STATUS gets the ERROR response (L1, *situla-rob
+specification*, section Spare cells and a metal-only change). The plan of
+both releases was reviewed against the project's RTL, bench, flow scripts and
+run records, with the requirements. E1 to E4 are the findings. The trial of
+the base is runs/base-1.2-trial.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new synthesis renames and remaps every gate, and the base's AHB
+       response cones were rebuilt by the scan swap, port buffers and
+       repairs, so a netlist comparison calls a cone of 15 to 25 cells
+       changed, more than spares can build.
+     - high
+     - The changed registers are those that the equivalence check of the
+       base netlist against the new synthesis reports (the two response
+       flops). Each keeps its old next-state net and gains one term, the AND
+       of fabric_rst_n, ahb_hsel, ahb_htrans[1], ahb_hready, ahb_hwrite and
+       ahb_haddr[3]. For 1.2 the base keeps, in the two sets nearest the AHB
+       register block, the gates of that term and of both combinations.
+     - 1.2: ``make check-spares`` on the placed and final databases of each
+       grade, which fails on a set pair beside the AHB block without L1's
+       gates (``make check-spares-bad``). 1.3: the change's equivalence check
+       against the new synthesis, and the patched bench in reset.
+   * - E2
+     - Spare flops with a tied clock stop the stitcher (FLW-902), and after
+       stitching the floorplan check, scan shift, clock report and
+       placed-design check count unchained or unclocked flops as misses.
+     - high
+     - The spare flops are clocked from the clock net of the nearest flop
+       that the clock port drives, so the tree builder puts them on the
+       nearest leaf, and they are stitched into the chains with D tied and
+       no dont_touch.
+     - The placement log (5,900 core_clk flops in 16 chains, 78 of them
+       spares), ``make check-floorplan`` on the placed database, and the base
+       runs' scan shift and clock report.
+   * - E3
+     - A bench changed for L1 expects ERROR on the existing write to 0x008,
+       so it fails on the base RTL and netlists, and a new design file would
+       point the change's RTL check at the old RTL.
+     - high
+     - The base keeps release 1.0's RTL and locked bench. L1's RTL, model and
+       bench changes will be a patch in eco/ applied to a copy, with a design
+       file and sign-off configuration for each grade's change.
+     - 1.2: the base runs sign off with the locked bench and unchanged RTL
+       (``signoff lock``). 1.3: the patched bench fails on the base.
+   * - E4
+     - The 950 MHz grade stood at +2.5 ps of setup at SS and both grades at
+       +7.5 and +6.6 ps of hold at FF. The worst path ends on a status row
+       beside the AHB logic, a metal-only change cannot size or swap VT, and
+       an incremental route moves neighbours by up to 7 ps.
+     - high
+     - Each base closes with at least 10 ps of setup at SS and 10 ps of hold
+       at FF. The status rows are clocked no earlier than their completion
+       registers, and the completion registers are sized for their load
+       ahead of the repairs. The hold margin at global route (18 ps) comes
+       from the routed correlation of runs release and release-1.1, after
+       the flow's constraints were found to drop the hold uncertainty behind
+       every clock gate, and the ECO keeps 13 ps of setup and hold.
+     - The base runs' slack at SS and FF. 1.3: the change's frozen figures.

@@ -213,6 +213,28 @@ compared figure.
   cycles (*situla-rob specification*, section Speed grade).
 
 
+Spare cells and reserve (release 1.2)
+=====================================
+
+The 1.2 base of both grades carries 39 spare sets of 18 to 21 cells on an
+18 um grid over the standard-cell rows (*situla-rob physical design*, section
+Spare cells). Gate inputs are on a tie cell of their set and outputs are
+open; the two flops of each set are clocked and in the scan chains, so a
+top's pattern generation sees 5,943 chain flops, not 5,865. The spare maps of
+the two grades are doc/spares.rst and doc/spares_950.rst, and ``make views``
+writes the map of its grade beside the other views (situla_rob_spares.rst).
+The two sets nearest the AHB register block (x1y4 and x0y4) hold the gates
+of the write-to-STATUS error term of release 1.3.
+
+Each base keeps a reserve for a metal-only change: at least 10 ps of setup
+at SS and 10 ps of hold at FF. Runs base-1.2-850 and base-1.2-950
+(runs/base-1.2.rst) read +18.8 and +15.2 ps of setup at SS and +12.2 and
++13.5 ps of hold at FF. These figures are of trial runs in a working build
+folder; the release figures will come from the clean-checkout base runs.
+A change that uses the reserve leaves less of it to the top, which times the
+block flat at FF in any case (*What the top must hold*).
+
+
 Scan
 ====
 
@@ -278,6 +300,10 @@ Hand-off views
        those of the late view.
    * - Netlist
      - Verilog netlist after routing, with the stitched scan chains.
+   * - Spare map (situla_rob_spares.rst)
+     - Each spare set with its place, cell count by threshold voltage, the
+       kinds that it lacks against the full set and the clock of its flops,
+       written from the final database by ``scripts/spare_map.tcl``.
    * - SPEF
      - Parasitics extracted by OpenRCX from the routed block.
    * - SDC (situla_rob_func.sdc, situla_rob_shift.sdc)

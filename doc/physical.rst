@@ -22,7 +22,7 @@ stage           make target                        own scripts
 ==============  =================================  ==========================================
 synthesis       ``make synth``                     ``flow/config.mk``, ``flow/synth_clock_gate.tcl``, ``flow/remove_slvt.py``
 floorplan       ``make floorplan``                 ``flow/outline.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``
-placement       ``make place``                     ``flow/scan_stitch.tcl``, ``flow/connect_supplies.tcl``
+placement       ``make place``                     ``flow/spare_cells.tcl``, ``flow/scan_stitch.tcl``, ``flow/connect_supplies.tcl``
 clock tree      ``make cts``                       ``flow/layout.mk``, ``flow/cts_setup.tcl``, ``flow/cts_repair.tcl``, ``flow/timing_setup.tcl``
 global route    ``make grt``                       ``flow/route.mk``, ``flow/grt_layers.tcl``, ``flow/grt_repair.tcl``
 detailed route  ``make route``                     stock, with markers written every iteration
@@ -148,6 +148,64 @@ most 16 loads, then levels of 8, and a buffer at the port), and each scan
 port a buffer beside its pin. ``make scan-sim`` shifts a pattern through all
 17 chains of the final netlist.
 
+Spare cells
+===========
+
+Both grades carry a field of spare cells, so that a later fix can be made in
+the metal and via layers alone. ``flow/spare_cells.tcl`` makes them after
+global placement, ahead of the scan stitch, and detailed placement legalizes
+them with the rest. Each set holds:
+
+======================  ==========================================  =====
+kind                    cell                                        count
+======================  ==========================================  =====
+inverter                INVx1, INVx4                                2
+buffer                  BUFx2, BUFx4f                               2
+two-input gates         NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2      5
+complex gates           AOI21x1, OAI21x1, AOI22x1                   3
+scan flop               the design's scan flop (SDFHx1)             2
+tie                     TIELOx1                                     1
+LVT copies (west half)  INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1    5
+======================  ==========================================  =====
+
+The gates are RVT and are the functions and sizes that the design uses most.
+The kit has no multiplexer. The sets of the west half, where the
+setup-critical classes lie, add LVT copies of the small gates with a tie of
+their own, since a metal-only change cannot swap a threshold voltage.
+
+- Sets lie on a grid of 18 um over the standard-cell rows, and a set whose
+  grid point lies in a macro halo (3 um) moves to the nearest point within
+  half a pitch that clears it, or is left out. That gives 39 sets, 20 of them
+  with LVT copies.
+- Gate inputs sit on the set's tie, outputs are open, and the gates, ties and
+  tie nets are dont_touch. Their supply pins are connected before dont_touch
+  is set, since ``global_connect`` skips a dont_touch cell.
+- The flops take D from the set's tie and scan enable from the port, and are
+  clocked from the clock net of the nearest flop that the clock port drives,
+  so the tree builder puts them on the nearest leaf. They have no dont_touch,
+  since the tree builder and the stitcher stop on one. The stitch then puts
+  them into the chains like any flop, so scan tests them and the scan and
+  clock checks count them.
+- Names are ``spare_<set>_<kind>``, the set named by its grid column and line
+  (``spare_x1y4_nand2``, ``spare_x1y4_nand2_lvt``, ``spare_x1y4_flop1``).
+
+The field is 717 cells and 88.2 um2, 1.0% of the 8,921 um2 that the
+floorplan places (taps included). Start utilization is 52.21% without spares
+(``make check-floorplan``, on the floorplan database) and 52.73% with them
+(the placed database's spare area added).
+
+The AHB register block lies in the north-west corner, and the two sets nearest
+it (x1y4 and x0y4) hold the gates of a write-to-STATUS error term (two AND2 and
+two NAND2 into a NOR2 for the six-input AND, then an OR2 into the response
+flop that the term sets and an inverter and NOR2 into the one that it clears).
+``make check-spares`` reads a database (the placed one by default, the final
+one with ``CHECK_DESIGN``) and fails on a spare gate with an input that is not
+on its set's tie or an output that drives anything, on a spare flop that is
+not tied, clocked and stitched, and on a pair of sets beside the AHB block
+that lacks those gates. ``make check-spares-bad`` shows it failing on each
+case (``tests/cases/spare_faults.tcl``). ``make spare-map`` writes the spare
+map of the ECO's final database, doc/spares.rst or doc/spares_950.rst.
+
 Clock tree
 ==========
 
@@ -167,6 +225,18 @@ runs/clock-tree-2.rst):
   (``macro_repeater_N_K``). The branches from the core_clk port to the far
   macro row run 135 to 162 um, and without a repeater one reached 192 ps of
   slew at SS and only 41 ps of lead at FF on the routed wires (run final).
+- The status rows are clocked no earlier than the completion registers that
+  launch the completion decode into them (finding G3). After the macro
+  branches, each leaf net whose earliest row is more than
+  ``STATUS_CLOCK_TOLERANCE`` (10 ps) before the completion registers' mean
+  arrival at SS gets a BUFx4f ahead of its loads (``status_clock_N``), in up
+  to three rounds. In the trial of the base runs this took 75 buffers at
+  850 MHz and 88 at 950 MHz, and put the rows between 418.6 and 451.3 ps
+  against a completion mean of 428.5 to 430.7 ps (runs/base-1.2-trial.rst).
+  The rows' own paths into the retire logic pay for the later clock.
+- The completion registers drive their port's group decode across the block.
+  Ahead of the repairs each gets the smallest scan flop whose output slew at
+  SS is within 60 ps (55 or 41 of the 144 became SDFHx4).
 - The SDC is read again once the tree exists and its parasitics are
   estimated (``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``), and timing is
   repaired at SS and FF with a 10 ps hold margin.
@@ -182,7 +252,13 @@ from the mean at each corner. The repairs ahead of detailed routing may size
 scan flops up to SDFHx4, and they time the clock-gate enables with 20 ps more
 setup uncertainty, since a gate sees its clock about 140 ps before its
 registers and the completion-port decode into the status gates read 15 ps
-slower after routing than at global route (runs/closure.rst).
+slower after routing than at global route (runs/closure.rst). That
+uncertainty is set on the gates' clock pins, and a pin's uncertainty replaces
+the clock's for every register behind the pin, so those registers are
+repaired with the same extra setup margin. Up to release 1.1 it also dropped
+their 8 ps hold uncertainty, and about 10,000 hold endpoints were repaired
+8 ps short of the stated margin. The hold uncertainty is now set on the
+gate pins as well.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives insertion delay,
 skew, the macros' lead and the slew at every clock-tree pin at SS, TT and FF in
@@ -207,9 +283,13 @@ Signals on M2 to M7, clocks on M5 to M7 (``MIN_CLK_ROUTING_LAYER``). The
 global router's capacity is reduced to 0.55, 0.45 and 0.30 on M2 to M4 and
 0.15 above (``flow/grt_layers.tcl``), which moved wires off M2 and M3 and
 shortened detailed routing (runs/routed.rst, runs/global-route-2.rst).
-Timing is repaired on the global routes with 10 ps of setup and 20 ps of
-hold margin (``flow/grt_repair.tcl``). Hold on the short scan paths reads 5 to
-8 ps less at FF on the routed wires than at global route (runs/closure.rst). Detailed routing is stock and writes its markers
+Timing is repaired on the global routes with 10 ps of setup and 18 ps of
+hold margin (``flow/grt_repair.tcl``). The hold margin comes from the
+correlation of the global-route stage with the routed wires in runs release
+and release-1.1: of the hold endpoints within 30 ps at global route, 99% read
+at most 5.3 ps (850 MHz) and 6.1 ps (950 MHz) less at FF after routing, so
+18 ps leaves all but a few endpoints at 12 ps or more (runs/base-1.2-trial.rst,
+``scripts/correlation``). Detailed routing is stock and writes its markers
 every iteration. M8 and M9 get the extraction rules' resistance for the power
 analysis (``flow/final_layers.tcl``).
 
@@ -219,7 +299,14 @@ ECO stages
 Both stages work on the routed database, with OpenRCX parasitics, and route
 only the nets of changed cells and of every cell within 1 um of one
 (``flow/eco_common.tcl``), since a changed cell also changes its neighbours'
-pin access. With the tree and repairs above they are a small last step.
+pin access. They also route every net whose wire ends, without extension, on
+one of its own pins at a gcell line. The detailed router cuts wires at the
+edges of its workers and joins the pieces again, except where the cut lies on
+a pin of the same net, and that cut end leaves the pin's access points on the
+far side of a worker edge. An incremental route with a worker edge on the same
+line then stops on the pin (DRT-1231). The routed 950 MHz base of release 1.1
+held seven such pins, two of which stopped its ECO route twice. With the tree
+and repairs above the stages are a small last step.
 
 1. ``make eco-clock`` (``flow/eco_clock.tcl``) reads the final extraction at
    FF. A macro clock branch that is less than ``ECO_MACRO_LEAD`` (60 ps) ahead
@@ -233,8 +320,10 @@ pin access. With the tree and repairs above they are a small last step.
    them (``flow/eco_timing.tcl``, FF, TT, then SS). Each session reads the
    extraction and then the constraints, so that the port reference register
    is the one sign-off picks at that corner, repairs hold with
-   ``ECO_HOLD_MARGIN`` (5 ps) and, at SS, setup with ``ECO_SETUP_MARGIN``
-   (5 ps), and legalizes with every unchanged cell locked. A last session
+   ``ECO_HOLD_MARGIN`` (13 ps) and, at SS, setup with ``ECO_SETUP_MARGIN``
+   (13 ps), and legalizes with every unchanged cell locked. Both margins keep
+   the 10 ps reserve that a later metal-only change needs, plus the 3.5 ps by
+   which the ECO's own edits and routing moved hold at FF in release 1.1. A last session
    (``flow/eco_route.tcl``) globally routes, takes the wires off the changed
    nets and routes them. When the router stops on a pin without an access
    point (DRT-1231), the make target runs that session again from the same

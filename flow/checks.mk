@@ -75,3 +75,34 @@ cell-report-bad:
 	done
 	@grep -q 'MISS 1 SLVT instances' $(CHECK_WORK)/cell_report_netlist_slvt.log
 	@grep -q 'MISS RVT share 25.0%' $(CHECK_WORK)/cell_report_netlist_low_rvt.log
+
+# SPARE CELLS
+# The spare field of a database (CHECK_DESIGN, the placed one by default).
+.PHONY: check-spares check-spares-bad spare-map
+check-spares:
+	$(copy_design)
+	SPARE_ODB=$(CHECK_COPY) openroad -no_init -no_splash -exit scripts/check_spares.tcl \
+		> $(CHECK_WORK)/check_spares.log 2>&1 || { cat $(CHECK_WORK)/check_spares.log; exit 1; }
+	@grep -E '^(MISS|check_spares)' $(CHECK_WORK)/check_spares.log
+	@grep -q '^check_spares: PASS' $(CHECK_WORK)/check_spares.log
+
+# A copy of the database in which one spare output drives a logic pin, one spare
+# input leaves its tie, and the two sets beside the AHB block lose their NOR2s.
+check-spares-bad:
+	$(copy_design)
+	SPARE_CASE_IN=$(CHECK_COPY) SPARE_CASE_OUT=$(CHECK_WORK)/spare_faults.odb \
+		openroad -no_init -no_splash -exit tests/cases/spare_faults.tcl > $(CHECK_WORK)/spare_faults.log 2>&1 \
+		|| { cat $(CHECK_WORK)/spare_faults.log; exit 1; }
+	@if SPARE_ODB=$(CHECK_WORK)/spare_faults.odb openroad -no_init -no_splash -exit scripts/check_spares.tcl \
+		> $(CHECK_WORK)/check_spares_bad.log 2>&1; then \
+		cat $(CHECK_WORK)/check_spares_bad.log; echo "check_spares.tcl accepted tests/cases/spare_faults.tcl"; exit 1; fi
+	@grep -E '^(MISS|check_spares)' $(CHECK_WORK)/check_spares_bad.log
+	@grep -q '^MISS spare_.* drives net ' $(CHECK_WORK)/check_spares_bad.log
+	@grep -q '^MISS spare_.* is not on a tie cell of set ' $(CHECK_WORK)/check_spares_bad.log
+	@grep -q '^MISS the sets nearest the AHB register block .* hold 0 nor2, L1 needs 2' $(CHECK_WORK)/check_spares_bad.log
+
+# The spare map of the ECO's final database, committed as doc/spares$(GRADE_SUFFIX).rst
+spare-map:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "no database at $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_MAP=doc/spares$(GRADE_SUFFIX).rst \
+		openroad -no_init -no_splash -exit scripts/spare_map.tcl

@@ -272,10 +272,79 @@ foreach entry $buffers {
 }
 puts "macro clocks: $short macros less than 50 ps ahead at FF"
 
+# STATUS ROW CLOCKS
+# The status rows capture the completion decode, and the tree clocks some of their
+# leaves up to 60 ps before the completion registers that launch it. Each leaf net
+# whose earliest row is more than STATUS_CLOCK_TOLERANCE ps before the completion
+# registers' mean gets one more buffer ahead of its loads, up to three rounds. The
+# rows' own paths into the retire logic pay for it.
+proc status_leaves {} {
+  set leaves {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" status.g_thread*.g_row.*] -filter "name == CLK"] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+
+set completion_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" status.port_*] -filter "name == CLK"]
+set status_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set status_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set completion_mean [clock_mean $completion_pins max]
+  set inserted 0
+  set worst 0.0
+  dict for {name arrivals} [status_leaves] {
+    set shortfall [expr {$completion_mean - [tcl::mathfunc::min {*}$arrivals]}]
+    set worst [expr {max($worst, $shortfall)}]
+    if {$shortfall <= $::env(STATUS_CLOCK_TOLERANCE)} continue
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell [$status_buffer getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name status_clock_$status_count -net_name status_clock_net_$status_count
+    incr status_count
+    incr inserted
+  }
+  foreach net [$block getNets] {
+    if {[string match status_clock_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts [format "status row clocks: round %d, completion mean %.1f ps at SS, worst row %.1f ps before it, %d buffers" \
+    $round $completion_mean $worst $inserted]
+  if {$inserted == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set completion_mean [clock_mean $completion_pins max]
+set row_arrivals [concat {*}[dict values [status_leaves]]]
+puts [format "status row clocks: %d buffers, rows %.1f to %.1f ps against completion mean %.1f ps at SS" \
+  $status_count [tcl::mathfunc::min {*}$row_arrivals] [tcl::mathfunc::max {*}$row_arrivals] $completion_mean]
+
+# COMPLETION REGISTERS
+# Each drives the group decode of its port across the block. It gets the smallest
+# scan flop whose output slew at SS is within 60 ps, ahead of the repairs.
+set sizes {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" status.port_*] {
+  set name [get_full_name $cell]
+  foreach size {SDFHx1 SDFHx2 SDFHx3 SDFHx4} {
+    replace_cell $cell ${size}_ASAP7_75t_R
+    if {[get_property [get_pins $name/QN] slew_max] <= 60} break
+  }
+  dict incr sizes $size
+}
+puts "completion registers: [join [lmap {size count} $sizes {list $count $size}] {, }]"
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS
 read_timing_constraints $::env(FLOW_SDC_FILE) "tree stage, placement parasitics"
 add_clock_gate_margin 20
 allow_scan_flop_sizes
+
 
 # TIMING REPAIR
 repair_timing_helper

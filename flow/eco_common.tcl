@@ -15,8 +15,47 @@ proc eco_snapshot {block} {
 # its neighbours' pin access and the router stops (DRT-1231) on a neighbour's pin
 # whose old wires block every access point. Extra nets (new ones without a cell
 # change, for instance) can be named too.
+# A detailed route splits each wire at the edges of its workers and joins the
+# pieces again afterwards, except where the edge lies over a pin of the same net.
+# Such a wire keeps a cut end on the pin, on a gcell line, with the access points
+# of the pin beyond it. An incremental route that puts a worker edge on that line
+# again stops on the pin (DRT-1231), so these nets are routed again as well.
+proc eco_split_nets {block} {
+  lassign [[$block getGCellGrid] getGridPatternX 0] x_origin x_count x_step
+  lassign [[$block getGCellGrid] getGridPatternY 0] y_origin y_count y_step
+  set decoder [odb::dbWireDecoder]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lappend pins {*}[$iterm getGeometries]
+    }
+    if {[llength $pins] == 0} continue
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0} continue
+      if {($x - $x_origin) % $x_step != 0 && ($y - $y_origin) % $y_step != 0} continue
+      set layer [[$decoder getLayer] getName]
+      foreach pin $pins {
+        lassign $pin pin_layer box
+        if {[$pin_layer getName] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] \
+          && [$box yMin] <= $y && $y <= [$box yMax]} {
+          dict set split [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  return $split
+}
+
 proc eco_unroute {block before {extra {}}} {
-  set changed {}
+  set changed [eco_split_nets $block]
+  puts "eco: [dict size $changed] nets with a cut end on one of their pins"
   foreach net $extra {
     dict set changed [$net getName] $net
   }

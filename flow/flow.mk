@@ -65,7 +65,8 @@ $(FLOW_KEYS)/floorplan.key: flow-force $(FLOW_KEYS)/synth.key
 	$(call write_key,$(FLOW_KEYS)/synth.key flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(FLOW_KEYS)/place.key: flow-force $(FLOW_KEYS)/floorplan.key
-	$(call write_key,$(FLOW_KEYS)/floorplan.key flow/scan_stitch.tcl flow/connect_supplies.tcl)
+	$(call write_key,$(FLOW_KEYS)/floorplan.key flow/post_global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+		flow/connect_supplies.tcl)
 
 $(FLOW_KEYS)/cts.key: flow-force $(FLOW_KEYS)/place.key
 	$(call write_key,$(FLOW_KEYS)/place.key flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/timing_setup.tcl \
@@ -149,8 +150,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 # GDS then run on the result.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/situla_rob/eco
 ECO_MACRO_LEAD ?= 60
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 13
+ECO_HOLD_MARGIN ?= 13
 ECO_LIBS = $$(sed -n 's/^override export SLOW_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)
 ECO_ENV = ECO_SLOW_LIBS="$(ECO_LIBS)" ECO_TYP_LIBS="$$(echo $(ECO_LIBS) | sed 's/_SS_/_TT_/g')" \
 	ECO_FAST_LIBS="$$(sed -n 's/^override export FAST_LIB_FILES := //p' $(FLOW_WORK)/libraries/libraries.mk)" \

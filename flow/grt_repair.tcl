@@ -8,10 +8,11 @@ read_timing_constraints $::env(FLOW_SDC_FILE) "global route stage, global-route 
 add_clock_gate_margin 20
 allow_scan_flop_sizes
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-# Hold on the short scan paths reads 5 to 8 ps less on the routed wires at FF
-# than here: with a margin of 10 ps, 159 endpoints came out between -2 and +5 ps,
-# 119 of them SI pins of the payload buffers (runs/closure.rst).
-repair_timing -hold -hold_margin 20 -verbose
+# Hold at FF reads up to 5.3 ps (850 MHz) and 6.1 ps (950 MHz) less on the
+# routed wires than here for 99% of the endpoints below 30 ps in runs release
+# and release-1.1, so an 18 ps margin leaves the routed design at 12 ps or more
+# on all but a few endpoints, which the ECO mends (runs/base-1.2.rst).
+repair_timing -hold -hold_margin 18 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -38,6 +38,8 @@ views: $(VIEW_RESULTS)/6_final.gds
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/situla_rob.spef
 	cp $(CONSTRAINTS)_func.sdc $(VIEWS)/situla_rob_func.sdc
 	cp $(CONSTRAINTS)_shift.sdc $(VIEWS)/situla_rob_shift.sdc
+	SPARE_ODB=$(VIEW_RESULTS)/6_final.odb SPARE_MAP=$(VIEWS)/situla_rob_spares.rst \
+		openroad -no_init -no_splash -exit scripts/spare_map.tcl
 	@corner=slow; $(call view_session,lef,$(VIEWS)/situla_rob.lef,$(VIEWS)/lef.log)
 	@for corner in $(VIEW_CORNERS); do \
 		delays=$(VIEW_WORK)/delays_$$corner; model=$(VIEW_WORK)/situla_rob_$$corner; \
@@ -56,7 +58,7 @@ views: $(VIEW_RESULTS)/6_final.gds
 	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 		$(call resolve_session,resolve,$(CONSTRAINTS)_$$mode.sdc,$(VIEWS)/situla_rob_$${mode}_$$corner.sdc,$(VIEW_WORK)/sdc_$${mode}_$$corner); \
 	done; done
-	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef \
+	@for view in situla_rob.gds situla_rob.v situla_rob.spef situla_rob.lef situla_rob_spares.rst \
 		$(foreach corner,$(VIEW_CORNERS),situla_rob_$(corner).lib situla_rob_$(corner)_early.lib \
 			situla_rob_func_$(corner).sdc situla_rob_shift_$(corner).sdc); do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; exit 1; }; done

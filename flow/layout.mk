@@ -18,6 +18,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/situla_rob_flow.sdc
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+export STATUS_CLOCK_TOLERANCE = 10
 
 # GLOBAL ROUTE
 # Timing is repaired once, after the tree. On this block the router's own

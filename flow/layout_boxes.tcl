@@ -12,7 +12,15 @@ box $out core [$block getCoreArea] $dbu
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    # Drawn 0.5 um larger, so that a set shows at the picture's scale
+    set box [$inst getBBox]
+    set grow [expr {$dbu / 2}]
+    puts $out [format "spare %.3f %.3f %.3f %.3f" [expr {double([$box xMin] - $grow) / $dbu}] \
+      [expr {double([$box yMin] - $grow) / $dbu}] [expr {double([$box xMax] + $grow) / $dbu}] \
+      [expr {double([$box yMax] + $grow) / $dbu}]]
+    continue
+  } elseif {[$master isBlock]} {
     set class macro
   } elseif {[string match TAPCELL* $name]} {
     set class tap

@@ -14,6 +14,7 @@ CLASSES = [
     ("flop", "#d9534f"),
     ("gate", "#f0ad4e"),
     ("macro", "#5b5b8f"),
+    ("spare", "#d020d0"),
     ("pin", "#000000"),
 ]
 

@@ -37,10 +37,14 @@ proc allow_scan_flop_sizes {} {
 # A clock gate sees its clock about 140 ps before the registers that it gates,
 # and its enable comes through the completion-port decode, which read 15 ps
 # slower on the routed wires than at global route in run final. The repairs
-# ahead of detailed routing give these checks extra setup uncertainty.
+# ahead of detailed routing give these checks extra setup uncertainty. A pin's
+# uncertainty replaces the clock's for every register behind the gate as well,
+# so those registers are repaired with the same extra setup margin, and the hold
+# uncertainty is set on the pin again.
 proc add_clock_gate_margin {extra} {
   set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
   set pins [get_pins -of_objects $gates -filter "name == CLK"]
   set_clock_uncertainty -setup [expr {35 + $extra}] $pins
+  set_clock_uncertainty -hold 8 $pins
   puts "clock gate margin: $extra ps more setup uncertainty at [llength $pins] clock gates"
 }

@@ -38,6 +38,10 @@ release          signoff +17.9  0            +7.5 FF    0                 0, drc
 grade-950        final          -17.7        -33.9      +3.8 (flow)       0                           0 router         n/a
 grade-950        signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
 release-1.1      signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
+1.2-trial-850    grt            -5.5 (flow)  -6.6       +7.3 (flow)       0                           n/a              n/a
+1.2-trial-950    grt            -17.7 flow   -81.0      +15.6 (flow)      0                           n/a              n/a
+base-1.2-850     signoff +18.8  0            +12.2 FF   0                 0, drc ok                   6,859 um2 cells
+base-1.2-950     signoff +15.2  0            +13.5 FF   0                 0, drc ok                   6,917 um2 cells
 ===============  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
@@ -86,3 +90,11 @@ records run release-1.1, the same command from a clean checkout of commit
 b1e147f and ``signoff run --release`` on its build: release 1.1, which
 repeated run grade-950 in every compared figure. The 950 rows give
 setup at 1052 ps, the others at 1176 ps.
+
+base-1.2-trial.rst records the trial of the 1.2 base (spare field, planned
+status row clocks, presized completion registers, the hold margin from the
+routed correlation) to global route in both grades; its flow rows carry the
+clock-gate margin of 20 ps on the gates and every register behind them.
+base-1.2.rst records runs base-1.2-850 and base-1.2-950, ``make signoff`` of
+both grades on that flow in a working build folder, whose sign-off failed
+only ``record`` against the released rows of runs/signoff.csv.

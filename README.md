@@ -13,7 +13,9 @@ grades from the same RTL, die and pins: 850 MHz and 950 MHz.
 ![Routed layout: macros dark blue, flops red, logic and fill blue, buffers green](runs/layout-small.png)
 
 Status: **850 MHz released (1.0, commit 663561a); 950 MHz released (1.1,
-commit b1e147f).**
+commit b1e147f). Release 1.2, the base of both grades with spare cells and a
+timing reserve, is built and met its targets in trial runs, but is not yet
+released.**
 
 - **Release 1.0, 850 MHz, commit 663561a.** Run release: one
   `make signoff FLOW_CORES=8` from a clean checkout with an empty build folder,
@@ -35,6 +37,31 @@ The RTL is frozen at commit 2499d1a for both grades. The 950 MHz grade needed
 no RTL change: its trial at global route (runs/grade-950-trial.rst) met every
 class but one reset path into a clock-gate enable, within the flow's 20 ps gate
 margin, and its ECO swapped three cells to LVT for the last 17.7 ps.
+
+## Release 1.2 (in progress)
+
+Release 1.2 builds both grades again from the frozen RTL and release 1.0's
+locked bench, with a field of 39 spare sets (717 cells, 88.2 um2) and a
+reserve of 10 ps of setup at SS and 10 ps of hold at FF for a later
+metal-only change. Runs base-1.2-850 and base-1.2-950 ran `make signoff`
+and `make signoff GRADE=950` on the flow of the commit that records them, in
+a working build folder rather than a clean checkout (runs/base-1.2.rst, and
+the trial at global route in runs/base-1.2-trial.rst):
+
+| figure | 850 MHz: 1.0 / base-1.2-850 | 950 MHz: 1.1 / base-1.2-950 |
+|---|---|---|
+| setup at SS / TT / FF (ps) | +17.9 / +18.8, +185.1, +262.5 | +2.5 / +15.2, +169.2, +251.8 |
+| hold at SS / TT / FF (ps) | +7.5 at FF / +23.5, +17.8, +12.2 | +6.6 at FF / +22.8, +20.7, +13.5 |
+| hold buffers | 5,058 / 6,349 | 4,974 / 6,519 |
+| placed cells, LVT | 53,507, 5,243 / 55,615, 5,379 | 53,836, 5,327 / 56,200, 5,454 |
+| power, static drop | 98.3 mW, 2.43% / 98.6 mW, 2.43% | 106.2 mW, 2.61% / 106.6 mW, 2.61% |
+| clock latency, skew, port skew (ps) | 365, 64, 36 / 367, 86, 45 | 366, 77, 39 / 373, 92, 48 |
+| start utilization | 52.21% / 52.21% without spares, 52.73% with them | the same |
+
+Sign-off passed every check in both runs but `record`, which compares the
+figures with runs/signoff.csv, still the released ones (cell area 6,859.3
+and 6,917.0 um2 against 6,661.8 and 6,698.4). The base runs from a clean
+checkout with `--record`, and then the release, are still to run.
 
 ## Targets and results
 
@@ -115,15 +142,21 @@ Closed:
   them.
 
 Open (listed weaknesses; none of them fails a check):
-- The 950 MHz grade closes with +2.5 ps of setup at SS, on the completion
-  decode into a status row whose clock arrives about 100 ps before its
-  completion register. The flow leaves that path at -17.7 ps and the ECO
-  closes it with three LVT swaps. A planned clock arrival for the status rows
-  (finding G3) was not built, because the trial did not show the need.
-- The grade's ECO route stopped twice on a pin without an access point
-  (DRT-1231), each time on a flop pin that the ECO did not touch, before its
-  third try routed: in runs grade-950 and release-1.1 alike, 25 to 35 minutes
-  a try (runs/release-1.1.rst).
+- Release 1.1 closes with +2.5 ps of setup at SS, on the completion decode
+  into a status row whose clock arrives about 100 ps before its completion
+  register, which its ECO closes with three LVT swaps. The 1.2 flow clocks the
+  status rows no earlier than the completion registers (finding G3) and
+  presizes the completion registers, and run base-1.2-950 reads +15.2 ps.
+  Its ECO still swapped six cells to LVT on the six endpoints below its 13 ps
+  margin, the worst a payload-to-retire path at +8.0 ps. The reset paths into
+  the clock-gate enables read +2.3 ps at global route without the flow's gate
+  margin, and the planned reset branch of finding G1 is not built
+  (runs/base-1.2.rst).
+- Release 1.1's ECO route stopped twice on a pin without an access point
+  (DRT-1231), 25 to 35 minutes a try. The cause is a wire that the router
+  left cut on its own pin at a worker edge; the 1.2 flow routes such nets
+  again in every ECO, and both base runs routed their ECO in one try
+  (runs/base-1.2-trial.rst). The three-try retry stays in the ECO target.
 - A second session that global-routes a stage's database again reads 30 to
   50 ps worse at SS than the stage's own session, for a cause not found; the
   grade's global-route figures come from the stage's session
@@ -131,11 +164,20 @@ Open (listed weaknesses; none of them fails a check):
 - In the rebuilt flow the longest macro branch without a repeater (73 um)
   has 71.2 ps of clock slew at SS, above the 56 ps of the register leaves
   (runs/closure.rst).
-- The completion-port registers are sized only by the repairs. The flow's
-  worst path before the ECO is still their decode into a status row
-  (-2.2 ps at SS), which the ECO closes by sizing one of them up.
-- The 20 ps hold margin at global route raised the hold buffers from 4,013
-  in eco-2 to 5,058.
+- In releases 1.0 and 1.1 the completion-port registers are sized only by
+  the repairs; the 1.2 flow sizes them for their load ahead of the repairs.
+- Up to release 1.1 the flow's clock-gate margin dropped the 8 ps hold
+  uncertainty behind every clock gate, so about 10,000 hold endpoints were
+  repaired 8 ps short of the stated margin. With that mended and an 18 ps
+  margin from the routed correlation, the 1.2 base runs hold 6,349 and 6,519
+  buffers, against 5,058 and 4,974.
+- In run base-1.2-850 the worst register clock slew is 59.3 ps at TT against
+  sign-off's 60 ps (64.8 ps at SS), on a payload write register whose leaf
+  buffer lies 39 um from its nine flops; the cause in the tree builder's
+  placement is not yet found.
+- The route probe (`make route-probe`) holds every other net as special
+  wiring without the clock nets' non-default spacing, and compares the held
+  patch rectangles by count only.
 - An ECO of about 100 hold buffers did not route in closure-trial: the
   router stopped on a pin without an access point in each of three tries,
   each time on another pin (runs/closure.rst).
