@@ -10,8 +10,7 @@ the own checks on them::
     make signoff GRADE=950 FLOW_CORES=8    # base-1.2-950
 
 Both ran side by side in a working build folder (build/ a link under
-/var/cache), not from a clean checkout, on the flow of the commit that
-records them; the global-route stage of each is the one of
+/var/cache), not from a clean checkout, on the flow of commit e0a6c20; the global-route stage of each is the one of
 runs/base-1.2-trial.rst. Without ``--record``, runs/signoff.csv still holds
 the released figures. Detailed routing took about 60 minutes each with the
 two runs sharing the 15 cores.
@@ -111,4 +110,48 @@ on the RTL and on the final netlist with its bad case, the floorplan check
 (52.21%, chains of 368 or 369 flops and one of 43), the cell report (no SLVT,
 RVT 90.3%), scan shift (5,943 flops, 5,900 on core_clk and 43 on fabric_clk,
 in 17 chains, 78 of them spares), the clock report in six sessions with its
-bad cases, the mutant proofs, the views, views-check and views-check-bad.
+bad cases, the mutant proofs, the views, views-check (every Liberty port
+group within 5 ps of the block) and views-check-bad.
+
+The spare check and the route probe joined ``make signoff`` after run
+base-1.2-850 had started, so on that build they were run on their own
+afterwards; run base-1.2-950 ran them inside ``make signoff``, with the
+probe's earlier 5 um box, and the probe was then run again with the 10 um
+box that reaches the spare sets beside the AHB block:
+
+==================================  ===================  ===================
+check                               base-1.2-850         base-1.2-950
+==================================  ===================  ===================
+check-spares, final database        PASS, 39 sets        PASS, 39 sets
+check-spares-bad                    3 misses, rejected   3 misses, rejected
+route probe, nets routed again      142 (8 of spares)    147 (11 of spares)
+route probe, route time             190 s                203 s
+route probe, errors and markers     0, 0                 0, 0
+held wiring                         unchanged            unchanged
+==================================  ===================  ===================
+
+The probe routes, in a scratch session from the final DEF, every net whose
+pins all lie within 10 um of the AHB register block's cells, with every other
+net held as special wiring, and fails on any router error, marker or change
+of the held wiring. Both bases routed in one try.
+
+Leakage at TT (``make leakage-report``): 11.1 uW in the cells at 850 MHz
+(5.9 RVT, 5.2 LVT) and 11.3 uW at 950 MHz (6.0 and 5.3), against 10.8 and
+11.0 uW in releases 1.0 and 1.1; the macros' 1,546.8 uW is unchanged.
+
+Pictures
+--------
+
+runs/base-1.2-850.png and runs/base-1.2-950.png (``make routed-picture``)
+show the routed bases with the spare sets in magenta, macros dark blue, flops
+red, logic and fill blue and buffers green. The spare maps are doc/spares.rst
+and doc/spares_950.rst (``make spare-map``).
+
+Not run
+-------
+
+- The clean-checkout base runs with ``--record`` and the ``--release`` runs.
+- A flat timing run of a top with the block.
+- The cause of the 59.3 ps register clock slew at TT at 850 MHz (against
+  sign-off's 60 ps): the leaf buffer ``clkbuf_4_0__f_g_payload[1].payload.write_clk``
+  lies 39 um from its nine flops.

@@ -44,7 +44,7 @@ Release 1.2 builds both grades again from the frozen RTL and release 1.0's
 locked bench, with a field of 39 spare sets (717 cells, 88.2 um2) and a
 reserve of 10 ps of setup at SS and 10 ps of hold at FF for a later
 metal-only change. Runs base-1.2-850 and base-1.2-950 ran `make signoff`
-and `make signoff GRADE=950` on the flow of the commit that records them, in
+and `make signoff GRADE=950` on the flow of commit e0a6c20, in
 a working build folder rather than a clean checkout (runs/base-1.2.rst, and
 the trial at global route in runs/base-1.2-trial.rst):
 
@@ -130,6 +130,15 @@ Closed:
   and the class tables before and after the ECO are in
   runs/grade-950-trial.rst and runs/grade-950.rst, and findings G1 to G5 in
   doc/design_review.rst.
+- The 1.2 flow for both grades: the spare field (`flow/spare_cells.tcl`),
+  the planned status row clocks and presized completion registers
+  (`flow/cts_repair.tcl`), the hold margins from the routed correlation of
+  releases 1.0 and 1.1 (`scripts/correlation`), and the ECO route of the nets
+  that the router left cut on their own pins. Runs base-1.2-850 and
+  base-1.2-950 met the 10 ps reserves with every own check passing, among
+  them `make check-spares` on the final databases and `make route-probe`
+  (142 and 147 nets routed in one try with 0 markers). Findings E1 to E4
+  are in doc/design_review.rst.
 - Own checks, each seen to fail on a bad case in tests/cases/: scan shift
   through all 17 chains, the four-state reset simulation on the RTL and on the
   final netlist with the kit's cell models, the cell report, the starting
@@ -142,6 +151,11 @@ Closed:
   them.
 
 Open (listed weaknesses; none of them fails a check):
+- Release 1.2 is not released. Its base runs are trial runs in a working
+  build folder, and their sign-off fails `record` only because
+  runs/signoff.csv still holds the released rows. The clean-checkout base
+  runs with `--record`, the `--release` runs and the release section of
+  doc/release.rst are still to come.
 - Release 1.1 closes with +2.5 ps of setup at SS, on the completion decode
   into a status row whose clock arrives about 100 ps before its completion
   register, which its ECO closes with three LVT swaps. The 1.2 flow clocks the
@@ -212,8 +226,8 @@ The test command is `make test`: the model tests,
 `signoff run signoff/situla_rob.toml --only lock,design,bench,coverage,mutants`
 and the 950 MHz grade's bench (`make function-950`).
 CI (`.ci/run`) runs `make ci`, which adds the four-state reset check, the flow
-to placement, the placed-design checks, every own check against its bad case,
-and the early sign-off run.
+to placement, the placed-design checks and the spare check, every own check
+against its bad case, and the early sign-off run.
 
 | target | what it does |
 |---|---|
@@ -223,6 +237,8 @@ and the early sign-off run.
 | `make views` | GDS, LEF, Liberty late and early views per corner, netlist, SPEF, the committed SDC of each mode and a self-contained SDC per mode and corner in build/views |
 | `make views-check`, `make views-check-bad` | each view read as the top reads it and held to the database that sign-off judges, and each check against its bad case |
 | `make signoff` | everything to GDS, then `signoff run` and every own check (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
+| `make check-spares`, `make check-spares-bad` | the spare field of a database (the placed one by default, the final one in `make signoff`) and its bad cases |
+| `make spare-map`, `make route-probe` | the spare map of the final database (doc/spares.rst, doc/spares_950.rst); the nets around the AHB register block routed again with every other net held |
 | `make routed-picture` | the picture of the ECO's routed database (runs/release.png; runs/layout-small.png is the same drawing by `flow/layout_picture.py --width 480`) |
 | `make check-floorplan`, `make check-place`, `make early` | placed-design checks and the early sign-off run |
 | `make scan-sim`, `make xcheck`, `make cell-report`, `make clock-report` | own checks (CHECK_DESIGN or CLOCK_STAGE name the database); each has a `-bad` twin that must fail |
