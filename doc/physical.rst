@@ -279,9 +279,28 @@ other way is named in the report, and its registers fail.
 Routing
 =======
 
-Signals on M2 to M7, clocks on M5 to M7 (``MIN_CLK_ROUTING_LAYER``). The
-global router's capacity is reduced to 0.55, 0.45 and 0.30 on M2 to M4 and
-0.15 above (``flow/grt_layers.tcl``), which moved wires off M2 and M3 and
+Signals and clocks on M2 to M7. ``flow/route.mk`` sets
+``MIN_CLK_ROUTING_LAYER = M5``, meant to keep the clock nets on M5 to M7, but
+no script of the installed flow reads that variable, so the router takes clock
+nets on any layer. In the ECO database of run release 49% of the 18.2 mm of
+clock wire lies on M2 and M3 and 23% on M5 to M7, and in runs base-1.2-850
+and release-1.2 48% and 21% of 18.4 mm. The tree is built against an M5 wire
+estimate, so the routed leaves are slower than the builder assumed. The worst
+register clock slew of release 1.2 at 850 MHz (59.3 ps at TT) is at the end of
+``clknet_4_0__leaf_g_payload[1].payload.write_clk``: its buffer stands in the
+channel east of the payload 0 macros and six of its nine flops west of them,
+and its 69.0 um of wire run 23.8 um on M2 and 25.6 um on M3, where the same
+leaf in run release ran 2.9 and 14.2 um on them (68.8 um in all). In run
+clock-layers-trial (runs/clock-layers-trial.rst), a scratch global route of
+the 850 MHz tree database with ``set_routing_layers -clock
+M5-M7`` added to ``flow/grt_layers.tcl`` had no overflow, 2.1% more wire and
+2,653 hold buffers at the stage against 2,476, and its worst setup in the
+flow's view fell from -5.5 to -23.2 ps, on core_rst_n into a payload entry
+gate (-3.2 ps without the flow's 20 ps gate margin). It was not routed, and the
+flow does not set the clock layers.
+
+The global router's capacity is reduced to 0.55, 0.45 and 0.30 on M2 to M4
+and 0.15 above (``flow/grt_layers.tcl``), which moved wires off M2 and M3 and
 shortened detailed routing (runs/routed.rst, runs/global-route-2.rst).
 Timing is repaired on the global routes with 10 ps of setup and 18 ps of
 hold margin (``flow/grt_repair.tcl``). The hold margin comes from the

@@ -150,8 +150,10 @@ and doc/spares_950.rst (``make spare-map``).
 Not run
 -------
 
-- The clean-checkout base runs with ``--record`` and the ``--release`` runs.
+- The clean-checkout base runs with ``--record`` and the ``--release`` runs
+  (run since, as runs release-1.2-850 and release-1.2-950: runs/release-1.2.rst).
 - A flat timing run of a top with the block.
 - The cause of the 59.3 ps register clock slew at TT at 850 MHz (against
   sign-off's 60 ps): the leaf buffer ``clkbuf_4_0__f_g_payload[1].payload.write_clk``
-  lies 39 um from its nine flops.
+  lies 39 um from its nine flops. (Found since: the leaf's wire runs 49 of
+  its 69 um on M2 and M3, runs/clock-layers-trial.rst.)

@@ -6,6 +6,10 @@ M2 to M7 and the stock capacity adjustment of 0.25. Clock nets are kept on M5 to
 M7 (MIN_CLK_ROUTING_LAYER), because the tree was built against M5 wires. The stage
 routes and reports only: timing was repaired once, after the tree.
 
+Correction: no script of the installed flow reads MIN_CLK_ROUTING_LAYER, so
+the clock nets of this run, and of every later one, were routed on M2 to M7
+like any signal (*situla-rob physical design*, section Routing).
+
 What ran
 --------
 
