@@ -339,7 +339,8 @@ only: a write transfer to STATUS gets the ERROR response (L1, *situla-rob
 specification*, section Spare cells and a metal-only change). The plan of
 both releases was reviewed against the project's RTL, bench, flow scripts and
 run records, with the requirements. E1 to E4 are the findings. The trial of
-the base is runs/base-1.2-trial.rst.
+the base is runs/base-1.2-trial.rst, and the base runs of release 1.2 are
+runs release-1.2-850 and release-1.2-950 (runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +377,9 @@ the base is runs/base-1.2-trial.rst.
        nearest leaf, and they are stitched into the chains with D tied and
        no dont_touch.
      - The placement log (5,900 core_clk flops in 16 chains, 78 of them
-       spares), ``make check-floorplan`` on the placed database, and the base
-       runs' scan shift and clock report.
+       spares), ``make check-floorplan`` on the placed database, and the scan
+       shift (5,943 flops in 17 chains) and clock report of runs
+       release-1.2-850 and release-1.2-950.
    * - E3
      - A bench changed for L1 expects ERROR on the existing write to 0x008,
        so it fails on the base RTL and netlists, and a new design file would
@@ -401,4 +403,6 @@ the base is runs/base-1.2-trial.rst.
        from the routed correlation of runs release and release-1.1, after
        the flow's constraints were found to drop the hold uncertainty behind
        every clock gate, and the ECO keeps 13 ps of setup and hold.
-     - The base runs' slack at SS and FF. 1.3: the change's frozen figures.
+     - Runs release-1.2-850 and release-1.2-950: +18.8 and +15.2 ps of
+       setup at SS, +12.2 and +13.5 ps of hold at FF (sign-off). 1.3: the
+       change's frozen figures.

@@ -226,21 +226,41 @@ writes the map of its grade beside the other views (situla_rob_spares.rst).
 The two sets nearest the AHB register block (x1y4 and x0y4) hold the gates
 of the write-to-STATUS error term of release 1.3.
 
-Each base keeps a reserve for a metal-only change: at least 10 ps of setup
-at SS and 10 ps of hold at FF. Runs base-1.2-850 and base-1.2-950
-(runs/base-1.2.rst) read +18.8 and +15.2 ps of setup at SS and +12.2 and
-+13.5 ps of hold at FF. These figures are of trial runs in a working build
-folder; the release figures will come from the clean-checkout base runs.
-A change that uses the reserve leaves less of it to the top, which times the
-block flat at FF in any case (*What the top must hold*).
+Each grade keeps a reserve for a metal-only change: at least 10 ps of setup
+at SS and 10 ps of hold at FF. Release 1.2 (commit 0334485, runs
+release-1.2-850 and release-1.2-950, runs/release-1.2.rst) reads +18.8 and
++15.2 ps of setup at SS and +12.2 and +13.5 ps of hold at FF. A change that
+uses the reserve leaves less of it to the top, which times the block flat at
+FF in any case (*What the top must hold*).
 
+The views of release 1.2 replace those of releases 1.0 and 1.1, with the same
+names, ports and budgets. What changes for the top (clock report of each run,
+func mode; sign-off's slack):
+
+- **Clock arrival, 850 MHz.** From the core_clk pin the register mean is
+  367.3 ps at SS (300.2 to 444.6), 256.8 ps at TT (211.1 to 308.1) and
+  194.5 ps at FF (158.9 to 233.8); from the fabric_clk pin 149.1 ps at SS
+  (132.1 to 179.8), 104.1 ps at TT (92.5 to 124.7) and 78.3 ps at FF (69.7
+  to 93.3).
+- **Clock arrival, 950 MHz.** From the core_clk pin 373.1 ps at SS (302.7 to
+  452.7), 261.2 ps at TT (212.8 to 315.2) and 198.0 ps at FF (162.2 to
+  238.1); from the fabric_clk pin 147.6 ps at SS (131.3 to 175.9), 103.2 ps
+  at TT (92.1 to 122.1) and 77.7 ps at FF (69.5 to 91.4).
+- **Hold margin.** +12.2 ps at FF, +17.8 ps at TT and +23.5 ps at SS at
+  850 MHz; +13.5, +20.7 and +22.8 ps at 950 MHz.
+- **Setup margin.** +18.8 ps at SS at 850 MHz (core_rst_n into
+  ``retire.retire_valid[4]``) and +15.2 ps at 950 MHz (the completion decode
+  into a status row); the worst east output has +192.5 and +131.2 ps.
+- **Scan.** The chains hold 5,943 flops (5,900 on core_clk), 78 of them spare
+  flops with D on a tie cell (*Scan* below).
 
 Scan
 ====
 
 The block has 17 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 15
-are on core_clk and hold 363 or 364 flops each, and chain 16 is on fabric_clk
-with 43 flops. No chain mixes the clocks. The flops are SDFH cells, whose only
+are on core_clk and hold 368 or 369 flops each in release 1.2 (363 or 364 in
+releases 1.0 and 1.1, which have no spare flops), and chain 16 is on
+fabric_clk with 43 flops. No chain mixes the clocks. The flops are SDFH cells, whose only
 output is the inverting QN, so the data inverts at every flop of a chain. The
 chains are stitched by location after placement, which fixes their order only
 then, so pattern generation must take the order from the placed netlist.

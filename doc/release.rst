@@ -167,3 +167,69 @@ grade's own plumbing, so ``make signoff`` exited 1:
 Run release-1.1 ran with both changes (commit ad450c4 and later). Its flow,
 ECO and sign-off figures equal run grade-950's in every compared digit, and
 both checks passed in it.
+
+
+Release 1.2: spare cells in the base of both grades
+===================================================
+
+Release 1.2 builds both grades again from the RTL frozen at commit 2499d1a,
+with release 1.0's bench, die, pins, clocks, modes and limits, and adds a
+field of spare cells and a timing reserve for a later metal-only change
+(*situla-rob physical design*, sections Spare cells and Clock tree). It
+replaces releases 1.0 and 1.1 as the base of both grades.
+
+================================  =====================================================
+item                              value
+================================  =====================================================
+release commit                    0334485
+design of record                  runs release-1.2-850 and release-1.2-950
+                                  (runs/release-1.2.rst)
+how it was built                  ``make signoff FLOW_CORES=8 SIGNOFF_RECORD=--record``
+                                  and ``make signoff GRADE=950 FLOW_CORES=8
+                                  SIGNOFF_RECORD=--record``, each in a clean checkout
+                                  of the release commit with an empty build folder, in
+                                  one run each, the two side by side (2 h 58 min and
+                                  3 h 04 min)
+sign-off                          ``SIGNOFF PASS situla_rob: 29 passed`` and
+                                  ``SIGNOFF PASS situla_rob_950: 29 passed``
+release bars                      ``signoff run signoff/situla_rob.toml --release``:
+                                  ``SIGNOFF PASS situla_rob: 30 passed``;
+                                  ``signoff run signoff/situla_rob_950.toml
+                                  --release``: ``SIGNOFF PASS situla_rob_950: 30
+                                  passed``; tb/pending empty
+own checks                        every own check of ``make signoff`` passed in both
+                                  runs, among them ``make check-spares`` on the final
+                                  database and ``make route-probe``
+reserve                           setup at SS +18.8 and +15.2 ps, hold at FF +12.2
+                                  and +13.5 ps (at least 10 ps each)
+spare field                       39 sets, 717 cells, 88.2 um2 in each grade
+                                  (doc/spares.rst, doc/spares_950.rst)
+views                             build/views and build/views_950, written and
+                                  checked in the runs, with the spare map
+                                  situla_rob_spares.rst
+figures                           runs/signoff.csv, runs/release-1.2.rst
+================================  =====================================================
+
+What changed from releases 1.0 and 1.1
+--------------------------------------
+
+- A field of 39 spare sets on an 18 um grid, created after global placement
+  and legalized with the rest: gates with inputs on their set's tie cell,
+  outputs open and dont_touch, and two scan flops a set, clocked and in the
+  chains, so the chains hold 5,943 flops, not 5,865. The two sets nearest
+  the AHB register block hold the gates of the write-to-STATUS error term
+  planned for release 1.3 (finding E1).
+- The status rows are clocked no earlier than their completion registers,
+  and the completion registers are sized for their load ahead of the repairs
+  (finding G3).
+- Hold is repaired at global route with an 18 ps margin from the routed
+  correlation of releases 1.0 and 1.1, and the clock-gate margin no longer
+  drops the hold uncertainty behind the gates.
+- Every ECO routes again the nets that the router left cut on their own pins
+  (DRT-1231); both ECO routes of the release ended in one try.
+
+The views have the same names and checks as before. The top must allow for
+the new clock arrival, hold and setup figures of *situla-rob integration
+notes*, section Spare cells and reserve (release 1.2), and for the 78 spare
+flops in the chains. What was and was not run is as for release 1.0 above.
+The RTL, the bench and the locked limits did not change.

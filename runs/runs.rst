@@ -8,41 +8,44 @@ cells and nets and 10% on the macros. Figures before detailed routing rest on th
 flow's parasitic estimates. The macro has only a typical view, so every figure
 that passes through a macro is an estimate.
 
-===============  =============  ===========  =========  ================  ==========================  ===============  =================
-run              stage          setup WNS    setup TNS  hold WNS          overflow                    DRC              cell area (total)
-===============  =============  ===========  =========  ================  ==========================  ===============  =================
-place-64         place          +61.2        0          (ideal clocks)    n/a                         n/a              18,778 um2 die
-trial-60         place          +75.1        0          (ideal clocks)    n/a                         n/a              18,586 um2 die
-trial-61         place          +92.9        0          (ideal clocks)    n/a                         n/a              18,562 um2 die
-first-placement  place          +38.4        0          (ideal clocks)    n/a                         n/a              9,081 um2
-trial-stock-cts  cts            failed       n/a        -554 (RSZ-0060)   n/a                         n/a              n/a
-clock-tree       cts            -48.1        -48.1      +9.2 SS, +9.9 FF  n/a                         n/a              9,592 um2
-global-route     grt            -54.6        -1,821.7   -61.1 FF          0                           n/a              9,665 um2
-routed           route          not reached  n/a        n/a               n/a                         6,329 (i2) n/a
-clock-tree-2     cts            +2.9         0          +9.8 (flow)       n/a                         n/a              9,190 um2
-global-route-2   grt            -31.6        -394.7     -3.5              0                           n/a              9,464 um2
-routed-2         final          -32.3        -524.4     -0.7              0                           0 router         9,464 um2
-first-routed     signoff -30.7  -511.7       -0.04 FF   0                 135 M6.W.2 6,558 um2 cells
-final            signoff -3.8   -3.8         +0.3 FF    0                 0, drc ok                   6,583 um2 cells
-eco              signoff +6.8   0            -1.0 TT    0                 0, drc ok                   6,583 um2 cells
-eco-2-try1       eco            +5.4 (flow)  0          +10.0 (flow)      n/a                         1.4M (i0)        n/a
-eco-2-try2       eco            +5.4 (flow)  0          +5.6 (flow)       n/a                         2.0M (i0)        n/a
-eco-2            signoff +4.9   0            +5.4 FF    0                 0, drc ok                   6,584 um2 cells
-closure-trial    route          +9.8 (flow)  0          -4.9 SS (flow)    0                           0 router         9,396 um2
-rebuild-1        signoff +18.0  0            +7.4 FF    0                 0, drc ok                   6,662 um2 cells
-rebuild-2        signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
-release          signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
-950-trial        place          -1.3         n/a        (ideal clocks)    n/a                         n/a              n/a
-950-trial        cts            +3.8         0          (placement est.)  n/a                         n/a              n/a
-950-trial        grt            -0.7 (flow)  -1.0       +19.2 (flow)      0                           n/a              9,438 um2
-grade-950        final          -17.7        -33.9      +3.8 (flow)       0                           0 router         n/a
-grade-950        signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
-release-1.1      signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
-1.2-trial-850    grt            -5.5 (flow)  -6.6       +7.3 (flow)       0                           n/a              n/a
-1.2-trial-950    grt            -17.7 flow   -81.0      +15.6 (flow)      0                           n/a              n/a
-base-1.2-850     signoff +18.8  0            +12.2 FF   0                 0, drc ok                   6,859 um2 cells
-base-1.2-950     signoff +15.2  0            +13.5 FF   0                 0, drc ok                   6,917 um2 cells
-===============  =============  ===========  =========  ================  ==========================  ===============  =================
+==================  =============  ===========  =========  ================  ==========================  ===============  =================
+run                 stage          setup WNS    setup TNS  hold WNS          overflow                    DRC              cell area (total)
+==================  =============  ===========  =========  ================  ==========================  ===============  =================
+place-64            place          +61.2        0          (ideal clocks)    n/a                         n/a              18,778 um2 die
+trial-60            place          +75.1        0          (ideal clocks)    n/a                         n/a              18,586 um2 die
+trial-61            place          +92.9        0          (ideal clocks)    n/a                         n/a              18,562 um2 die
+first-placement     place          +38.4        0          (ideal clocks)    n/a                         n/a              9,081 um2
+trial-stock-cts     cts            failed       n/a        -554 (RSZ-0060)   n/a                         n/a              n/a
+clock-tree          cts            -48.1        -48.1      +9.2 SS, +9.9 FF  n/a                         n/a              9,592 um2
+global-route        grt            -54.6        -1,821.7   -61.1 FF          0                           n/a              9,665 um2
+routed              route          not reached  n/a        n/a               n/a                         6,329 (i2) n/a
+clock-tree-2        cts            +2.9         0          +9.8 (flow)       n/a                         n/a              9,190 um2
+global-route-2      grt            -31.6        -394.7     -3.5              0                           n/a              9,464 um2
+routed-2            final          -32.3        -524.4     -0.7              0                           0 router         9,464 um2
+first-routed        signoff -30.7  -511.7       -0.04 FF   0                 135 M6.W.2 6,558 um2 cells
+final               signoff -3.8   -3.8         +0.3 FF    0                 0, drc ok                   6,583 um2 cells
+eco                 signoff +6.8   0            -1.0 TT    0                 0, drc ok                   6,583 um2 cells
+eco-2-try1          eco            +5.4 (flow)  0          +10.0 (flow)      n/a                         1.4M (i0)        n/a
+eco-2-try2          eco            +5.4 (flow)  0          +5.6 (flow)       n/a                         2.0M (i0)        n/a
+eco-2               signoff +4.9   0            +5.4 FF    0                 0, drc ok                   6,584 um2 cells
+closure-trial       route          +9.8 (flow)  0          -4.9 SS (flow)    0                           0 router         9,396 um2
+rebuild-1           signoff +18.0  0            +7.4 FF    0                 0, drc ok                   6,662 um2 cells
+rebuild-2           signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
+release             signoff +17.9  0            +7.5 FF    0                 0, drc ok                   6,662 um2 cells
+950-trial           place          -1.3         n/a        (ideal clocks)    n/a                         n/a              n/a
+950-trial           cts            +3.8         0          (placement est.)  n/a                         n/a              n/a
+950-trial           grt            -0.7 (flow)  -1.0       +19.2 (flow)      0                           n/a              9,438 um2
+grade-950           final          -17.7        -33.9      +3.8 (flow)       0                           0 router         n/a
+grade-950           signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
+release-1.1         signoff +2.5   0            +6.6 FF    0                 0, drc ok                   6,698 um2 cells
+1.2-trial-850       grt            -5.5 (flow)  -6.6       +7.3 (flow)       0                           n/a              n/a
+1.2-trial-950       grt            -17.7 flow   -81.0      +15.6 (flow)      0                           n/a              n/a
+base-1.2-850        signoff +18.8  0            +12.2 FF   0                 0, drc ok                   6,859 um2 cells
+base-1.2-950        signoff +15.2  0            +13.5 FF   0                 0, drc ok                   6,917 um2 cells
+release-1.2-850     signoff +18.8  0            +12.2 FF   0                 0, drc ok                   6,859 um2 cells
+release-1.2-950     signoff +15.2  0            +13.5 FF   0                 0, drc ok                   6,917 um2 cells
+clock-layers-trial  grt            -23.2 flow   -63.9      +8.1 (flow)       0                           n/a              n/a
+==================  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
 trial-stock-cts.rst, clock-tree.rst, global-route.rst, routed.rst,
@@ -98,3 +101,9 @@ clock-gate margin of 20 ps on the gates and every register behind them.
 base-1.2.rst records runs base-1.2-850 and base-1.2-950, ``make signoff`` of
 both grades on that flow in a working build folder, whose sign-off failed
 only ``record`` against the released rows of runs/signoff.csv.
+release-1.2.rst records runs release-1.2-850 and release-1.2-950, the same
+commands from clean checkouts of commit 0334485 with ``--record``, and the
+``--release`` runs on their builds: release 1.2, which repeated the base runs
+in every compared figure. clock-layers-trial.rst records the clock wire by
+layer in runs release and base-1.2-850, and a scratch global route of the
+850 MHz tree database with the clock nets held to M5 to M7.
