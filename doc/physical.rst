@@ -296,8 +296,11 @@ the 850 MHz tree database with ``set_routing_layers -clock
 M5-M7`` added to ``flow/grt_layers.tcl`` had no overflow, 2.1% more wire and
 2,653 hold buffers at the stage against 2,476, and its worst setup in the
 flow's view fell from -5.5 to -23.2 ps, on core_rst_n into a payload entry
-gate (-3.2 ps without the flow's 20 ps gate margin). It was not routed, and the
-flow does not set the clock layers.
+gate (-3.2 ps without the flow's 20 ps gate margin). Routed, it took the
+worst register clock slew at TT from 59.3 to 45.1 ps, but the registers'
+latency spread grew from 97 to 128 ps and setup in the flow's final report
+fell from -7.6 to -20.2 ps, since the tree was balanced on estimates that the
+new routes no longer match. The flow does not set the clock layers.
 
 The global router's capacity is reduced to 0.55, 0.45 and 0.30 on M2 to M4
 and 0.15 above (``flow/grt_layers.tcl``), which moved wires off M2 and M3 and

@@ -81,11 +81,43 @@ gate enables +10.6, core_rst_n to flops +11.1, dispatch status write +14.8).
 Clock arrivals at SS in the trial: register mean 452.6 ps, completion
 registers 442.0, status rows 494.5, status row gates 365.5.
 
+Routed
+------
+
+The trial database was then routed and reported (``make final``, 8 threads,
+at low priority beside the release runs' own checks), and ``make
+clock-report`` read it with the flow's own extraction:
+
+================================  ========================  ========================
+figure                            base-1.2-850              clock-layers-trial
+================================  ========================  ========================
+detailed route                    58 min, 0 markers         58 min, 1 marker left
+wire, vias                        420,784 um, 623,560       431,680 um, 636,218
+clock wire on M2 / M3 / M4        20 / 28 / 30%             19 / 27 / 16%
+clock wire on M5 / M6 / M7        15 / 5 / 1%               18 / 18 / 1%
+setup, flow's final report        -7.6 ps                   -20.2 ps
+hold, flow's final report         +3.3 ps                   +0.8 ps
+register clock slew at TT         59.3 ps                   45.1 ps
+register latency at TT            211.0 / 256.7 / 308.2 ps  214.6 / 270.1 / 342.8 ps
+(min / mean / max)
+register skew at TT               97.3 ps                   128.2 ps
+macro lead at FF                  65.9 to 98.2 ps           75.8 to 107.9 ps
+================================  ========================  ========================
+
+The base column is run release-1.2-850's routed base database (before its
+ECO), read by the same targets; its stage figures equal run base-1.2-850's. Holding the clock nets to M5 to
+M7 moved M4 wire up to M5 and M6 and took 14 ps off the worst register clock
+slew, but the stubs down to the flops still run on M2 and M3, and the
+registers' latency spread grew by 31 ps at TT, since the tree was balanced on
+placement estimates that the new routes no longer match. Setup lost 12.6 ps
+and hold 2.5 ps in the flow's view, and the router left one marker after 64
+iterations. The trial is therefore no fix on its own: the tree would have to
+be built and balanced against the same layer rule.
+
 Not run
 -------
 
-- No detailed route of the trial, so its clock slew after routing was not
-  measured.
+- No sign-off run and no ECO on the routed trial.
 - No class table of run base-1.2-850's own global-route stage at 850 MHz, so
   the trial's classes are compared with the stage's worst slack alone.
 - The flow keeps the clock layers as they were: releases 1.0, 1.1 and 1.2

@@ -45,6 +45,7 @@ base-1.2-950        signoff +15.2  0            +13.5 FF   0                 0, 
 release-1.2-850     signoff +18.8  0            +12.2 FF   0                 0, drc ok                   6,859 um2 cells
 release-1.2-950     signoff +15.2  0            +13.5 FF   0                 0, drc ok                   6,917 um2 cells
 clock-layers-trial  grt            -23.2 flow   -63.9      +8.1 (flow)       0                           n/a              n/a
+clock-layers-trial  final          -20.2 flow   -37.7      +0.8 (flow)       0                           1 router         n/a
 ==================  =============  ===========  =========  ================  ==========================  ===============  =================
 
 Records: group-count.rst (place-64, trial-60, trial-61), first-placement.rst,
@@ -106,4 +107,4 @@ commands from clean checkouts of commit 0334485 with ``--record``, and the
 ``--release`` runs on their builds: release 1.2, which repeated the base runs
 in every compared figure. clock-layers-trial.rst records the clock wire by
 layer in runs release and base-1.2-850, and a scratch global route of the
-850 MHz tree database with the clock nets held to M5 to M7.
+850 MHz tree database with the clock nets held to M5 to M7, routed.

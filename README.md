@@ -201,10 +201,11 @@ Open (listed weaknesses; none of them fails a check):
   the tree builder's M5 estimate (doc/physical.rst, section Routing). In
   release 1.2 at 850 MHz the worst register clock slew is 59.3 ps at TT
   against sign-off's 60 ps, at the end of a leaf whose 69 um of wire run
-  49 um on M2 and M3 (2.9 and 14.2 um in release 1.0). Holding the clocks to
-  M5 to M7 at global route cost 17.7 ps of setup in the flow's view, on the
-  reset into a clock-gate enable, and has not been routed
-  (runs/clock-layers-trial.rst).
+  49 um on M2 and M3 (17 um in release 1.0). Holding the clocks to M5 to M7
+  from global route on took that slew to 45.1 ps after routing, but widened
+  the registers' latency spread from 97 to 128 ps at TT and cost 12.6 ps of
+  setup in the flow's final report, so the tree would have to be built
+  against the same rule (runs/clock-layers-trial.rst).
 - The route probe (`make route-probe`) holds every other net as special
   wiring without the clock nets' non-default spacing, and compares the held
   patch rectangles by count only.
