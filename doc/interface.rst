@@ -25,7 +25,7 @@ Conventions
   GROUPS_PER_THREAD groups (61 by default, 48 to 64 allowed) numbered from 0.
   Groups are allocated in order from the thread's tail, which wraps from
   GROUPS_PER_THREAD - 1 to 0. Both the block and rename start every tail at
-  group 0 after reset.
+  group 0 and every epoch at 0 after reset.
 - A group is *held* by its thread from the edge that accepts its dispatch until
   the edge that grants it in full or flushes the thread. It is *allocated* from
   the edge after the one that accepts it until the same point. The head group
@@ -456,8 +456,9 @@ writes.
      - 1
      - RO
      - 1 while the core copy of THREAD_ENABLE and PRIORITY may differ from
-       the registers, except in the first cycles of a core reset (see
-       Configuration delivery). Writes are ignored with an OKAY response.
+       the registers, except within four fabric_clk cycles after core_rst_n
+       falls (see Configuration delivery). Writes are ignored with an OKAY
+       response.
 
 Every offset from 0x00C to 0xFFF is unmapped.
 
@@ -633,8 +634,9 @@ Requests that meet
        at the edge of its group's full grant (only possible against the
        repeat rule for execution)
      - The group retires whole and the fault is discarded. A younger fault
-       that the thread held before is discarded with it, so its group can
-       retire whole.
+       that the thread held before is discarded with it, so that its group
+       retires whole, unless the head window loaded on that edge has already
+       taken it for the next group, which is then flushed as usual.
    * - Several threads pending a flush
      - One flush a cycle in thread-number order. Their older micro-ops
        retire with their grants, independent of the flush order.
@@ -653,7 +655,7 @@ Requests that meet
    * - A configuration change and an allocation
      - Every allocation uses one whole configuration. Which allocation first
        uses the new one is free between the earliest edge and the bound given
-       under Configuration delivery.
+       under Configuration delivery and Resets.
    * - THREAD_ENABLE cleared for a thread with a flush pending
      - The flush still takes place. Only later allocations skip the thread.
    * - An AHB write followed by a read of the same register in the next
@@ -668,7 +670,8 @@ Requests that meet
        ends equal to the registers within the bound.
    * - A read of STATUS with its address phase in the data phase of a write
        to THREAD_ENABLE or PRIORITY, or in the fabric cycle after it
-     - SYNC_BUSY reads 1, as given under Configuration delivery.
+     - SYNC_BUSY reads 1, except within four fabric_clk cycles after
+       core_rst_n falls, as given under Configuration delivery.
 
 
 Drop rules
@@ -773,12 +776,16 @@ SYNC_BUSY is 1 from the data phase of such a write until the acknowledge of the
 last send has returned and no send is pending, which is within the same bound.
 The request takes three core_clk edges and the acknowledge two fabric_clk edges
 to cross, so a read of STATUS whose address phase falls in the data phase of
-the write, or in the fabric cycle after it, always returns 1. SYNC_BUSY also
-reads 1 while the core domain is in reset and from the first transfer after a
-fabric reset until the reset values have been delivered. The core reset reaches
-the fabric side through a synchronizer, so for up to about three fabric_clk
-cycles after core_rst_n is asserted SYNC_BUSY can still read 0, although the
-core copy has already gone to its reset values.
+the write, or in the fabric cycle after it, returns 1, except within four
+fabric_clk cycles after core_rst_n falls. SYNC_BUSY also reads 1 from the first
+transfer after a fabric reset until the reset values have been delivered, and,
+while the core domain is in reset, in every read whose address phase ends more
+than four fabric_clk cycles (10 ns) after core_rst_n falls. The core reset
+reaches the fabric side through a synchronizer, so an earlier read can return
+0, also right behind a write, although the core copy has already gone to its
+reset values. That is a read whose address phase ends on the third fabric_clk
+edge after core_rst_n falls or earlier, or on the fourth when the first of
+those edges samples the fall metastable.
 
 
 Resets
@@ -802,9 +809,12 @@ after its own domain's reset is released is accepted.
        core copy of the configuration (enables 0xF, weights 0). No dispatch or
        completion is accepted. Every east output is 0 from the cycle after the
        first edge with core_rst_n low. The AHB port keeps working and the AHB
-       registers keep their values. SYNC_BUSY reads 1 from at most about
-       three fabric_clk cycles after core_rst_n falls.
-     - The registers are sent again and reach the core copy within the bound.
+       registers keep their values. SYNC_BUSY reads 1 in every read whose
+       address phase ends more than four fabric_clk cycles after core_rst_n
+       falls. An earlier read can return 0, also right behind a write.
+     - The registers are sent again and reach the core copy within the bound,
+       on edge r + 2 at the earliest for a release at edge r, the first edge
+       that samples core_rst_n high.
    * - fabric_rst_n alone
      - 8 fabric_clk cycles
      - The AHB registers and port logic reset. No transfer is accepted.

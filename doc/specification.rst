@@ -300,7 +300,8 @@ rules. The compare takes it as the oldest fault, because the head has not yet
 moved past the group, and drops it one edge later, since a held fault in the
 group of the last full grant is discarded. The younger fault that the thread
 held before is overwritten on the first edge and is lost with it, so its group
-can later retire whole.
+can later retire whole, unless the head window loaded on that edge has already
+taken it for the next group, which is then flushed as usual.
 
 At each C4 edge the flush registers are loaded for the lowest-numbered pending
 thread, together with whatever retire was granted at C3. The same edge empties
@@ -353,9 +354,13 @@ THREAD_ENABLE or PRIORITY, and a send in flight. The data-phase term is needed
 because a STATUS read right behind the write samples SYNC_BUSY on the edge that
 ends the write, before the request flag or the request toggle has changed. It
 reads 1 while the handshake is in reset. The fabric half enters reset through
-rob_reset_sync, so for up to about three fabric_clk cycles after core_rst_n is
-asserted SYNC_BUSY can still read 0 while the core copy has already gone to its
-reset values.
+the two stages of rob_reset_sync, and the request flag is set on the next edge.
+The acknowledge, cleared by the core reset, can arrive first and make a send
+that a write has just started look acknowledged. A STATUS read whose address
+phase ends up to the third fabric_clk edge after core_rst_n falls (the fourth
+after a metastable first sample) can therefore read 0, also right behind a
+write. Every read ending more than four fabric_clk cycles (10 ns) after the
+fall reads 1 while the core domain is in reset.
 
 The holding-register data into the core copy is the one data path that crosses
 the clocks. It is constrained to one core_clk period by a maximum delay,

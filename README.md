@@ -227,8 +227,9 @@ Open (listed weaknesses; none of them fails a check):
   that register rather than choosing again (runs/views-check.rst).
 - Weaknesses listed in runs/signoff.rst, doc/interface.rst and
   doc/design_review.rst: a repeated faulting completion that breaks the
-  execution rule can displace a younger held fault; SYNC_BUSY can read 0 for
-  about three fabric cycles after core_rst_n is asserted; the scan
+  execution rule can displace a younger held fault; SYNC_BUSY can read 0,
+  also right behind a write, in a read whose address phase ends within four
+  fabric_clk cycles after core_rst_n falls; the scan
   simulation runs clocks in phase and proves no clock purity; the RTL reset
   check relies on Icarus, which resolves an unknown condition to its else
   branch, and in the netlist check the macro model does the same with an
